@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The project's test command: bench, mutants, reference model, flow through
+# The project's test command: bench, mutants, coverage, reference model, flow through
 # global placement of the row tile, early sign-off of every level
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -17,9 +17,12 @@ signoff run signoff/chervil_xb.toml --only lock,design,bench,mutants --out "$out
     > "$out/logs/so_chervil_xb.log" 2>&1 &
 top_job=$!
 
+# The top's coverage runs after the tile benches, the shortest job, so that it does not
+# lengthen the top's mutants run.
 (
     signoff run signoff/xb_row_tile.toml --only lock,design,bench --out "$out/so_xb_row_tile" &&
-    signoff run signoff/xb_col_tile.toml --only lock,design,bench --out "$out/so_xb_col_tile"
+    signoff run signoff/xb_col_tile.toml --only lock,design,bench --out "$out/so_xb_col_tile" &&
+    signoff run signoff/chervil_xb.toml --only coverage --out "$out/coverage_chervil_xb"
 ) > "$out/logs/so_tiles.log" 2>&1 &
 tiles_job=$!
 
@@ -27,7 +30,7 @@ tiles_job=$!
 make ci-flow > "$out/logs/flow.log" 2>&1 &
 flow_job=$!
 
-for job in model:$model_job chervil_xb:$top_job tiles:$tiles_job flow:$flow_job; do
+for job in model:$model_job chervil_xb:$top_job tiles_coverage:$tiles_job flow:$flow_job; do
     name=${job%%:*}
     if wait "${job##*:}"; then
         echo "PASS $name"

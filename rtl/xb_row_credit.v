@@ -58,10 +58,15 @@ module xb_row_credit #(
     wire [9:0] base = rst ? POOL_DEPTH : {1'b0, free_count} - {9'd0, allocate};
     wire       release_late = read_valid & ~rst;
 
-    wire [8:0] limit_minus_34 = queue_limit(base - 10'd34, shift);
-    wire [8:0] limit_minus_33 = queue_limit(base - 10'd33, shift);
-    wire [8:0] limit_minus_32 = queue_limit(base - 10'd32, shift);
-    wire [8:0] limit_minus_31 = queue_limit(base - 10'd31, shift);
+    // The shift register is cleared on the same edge as the first limits after a reset
+    // is taken, so reset uses k = 0 to avoid loading an unknown shift. Every queue is
+    // empty in the first cycle after reset and eligible for any k, so the mask is the same.
+    wire [2:0] shift_now = rst ? 3'd0 : shift;
+
+    wire [8:0] limit_minus_34 = queue_limit(base - 10'd34, shift_now);
+    wire [8:0] limit_minus_33 = queue_limit(base - 10'd33, shift_now);
+    wire [8:0] limit_minus_32 = queue_limit(base - 10'd32, shift_now);
+    wire [8:0] limit_minus_31 = queue_limit(base - 10'd31, shift_now);
 
     wire [29:0] limits_next;
 

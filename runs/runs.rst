@@ -7,26 +7,26 @@ placed database with estimated parasitics. Area is cells, taps and macros (the t
 the top). Overflow and DRC come with global and detailed routing, which no run has
 reached yet.
 
-===  =====================================  ===========  ======  ======  =======  ========  ========  ======  =========================
-Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps  Overflow  Area um2  Cells   Record
-===  =====================================  ===========  ======  ======  =======  ========  ========  ======  =========================
-1    row tile, first synthesis              synth                                           8,586     49,424  01_first_synthesis
-1    column tile, first synthesis           synth                                           5,066     40,788  01_first_synthesis
-1    top, first synthesis                   synth                                           1,411     8,955   01_first_synthesis
-2    row tile, banks in bands               grid (fail)                                                       02_row_tile_grid_islands
-3    row tile, ``scan_en`` timed in func    place        -416    -507.6  -0.1               9,546     52,808  03_row_tile_scan_enable
-4    row tile, enable held, bounded repair  place        -174.5  -43.0   +0.1               9,500     52,563  04_row_tile_placement
-5    row tile, payload banks south          place        -163.6  -39.8   -1.1               9,525     52,850  05_row_tile_payload_south
-6    column tile                            place        -322.9  -114.8  +14.5              6,898     57,656  06_col_tile_placement
-7    CI target, three levels                global                                                            07_ci_flow
-8    top, tile views of runs 5 and 6        place        -44.3   -0.16   -1.8               87,743    19,657  08_top_placement
-9    top, 11.9 um strips                    place        -148.8  -1.31   -0.4               87,787    19,932  08_top_placement
-10   row tile, restructured credit mask     place        -57.0   -2.56   -0.7               9,967             10_row_tile_restructured
-11   column tile, one-hot match, 50%        place        -216.3  -132.4  +12.0              7,029             11_col_tile_placement
-12   row tile, die 157.14 um for 52%        place        -68.1   -2.31   -1.4               9,968             10_row_tile_restructured
-13   row tile, read-bus pins under banks    place        -52.5   -3.21   -0.7               9,936             10_row_tile_restructured
-14   row tile, ``POOL_DEPTH`` 128 trial     synth                                           9,042     55,799  09_pool_depth
-15   top, tile views of runs 11 and 13      place        +32.4   0.0     -1.6               95,294            12_top_placement
-16   column tile, match pins at northwest   place        -144.7  -80.4   +14.6              6,924             13_col_tile_match_pins
-17   top, tile views of runs 16 and 13      place        +2.0    0.0     -1.8               95,468            12_top_placement
-===  =====================================  ===========  ======  ======  =======  ========  ========  ======  =========================
+===  =====================================  ===========  ======  ======  =======  ========  =====  ========  ======  =========================
+Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps  Overflow  DRC    Area um2  Cells   Record
+===  =====================================  ===========  ======  ======  =======  ========  =====  ========  ======  =========================
+1    row tile, first synthesis              synth                                                  8,586     49,424  01_first_synthesis
+1    column tile, first synthesis           synth                                                  5,066     40,788  01_first_synthesis
+1    top, first synthesis                   synth                                                  1,411     8,955   01_first_synthesis
+2    row tile, banks in bands               grid (fail)                                                              02_row_tile_grid_islands
+3    row tile, ``scan_en`` timed in func    place        -416    -507.6  -0.1                      9,546     52,808  03_row_tile_scan_enable
+4    row tile, enable held, bounded repair  place        -174.5  -43.0   +0.1                      9,500     52,563  04_row_tile_placement
+5    row tile, payload banks south          place        -163.6  -39.8   -1.1                      9,525     52,850  05_row_tile_payload_south
+6    column tile                            place        -322.9  -114.8  +14.5                     6,898     57,656  06_col_tile_placement
+7    CI target, three levels                global                                                                   07_ci_flow
+8    top, tile views of runs 5 and 6        place        -44.3   -0.16   -1.8                      87,743    19,657  08_top_placement
+9    top, 11.9 um strips                    place        -148.8  -1.31   -0.4                      87,787    19,932  08_top_placement
+10   row tile, restructured credit mask     place        -57.0   -2.56   -0.7                      9,967             10_row_tile_restructured
+11   column tile, one-hot match, 50%        place        -216.3  -132.4  +12.0                     7,029             11_col_tile_placement
+12   row tile, die 157.14 um for 52%        place        -68.1   -2.31   -1.4                      9,968             10_row_tile_restructured
+13   row tile, read-bus pins under banks    place        -52.5   -3.21   -0.7                      9,936             10_row_tile_restructured
+14   row tile, ``POOL_DEPTH`` 128 trial     synth                                                  9,042     55,799  09_pool_depth
+15   top, tile views of runs 11 and 13      place        +32.4   0.0     -1.6                      95,294            12_top_placement
+16   column tile, match pins at northwest   place        -144.7  -80.4   +14.6                     6,924             13_col_tile_match_pins
+17   top, tile views of runs 16 and 13      place        +2.0    0.0     -1.8                      95,468            12_top_placement
+===  =====================================  ===========  ======  ======  =======  ========  =====  ========  ======  =========================

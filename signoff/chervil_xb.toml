@@ -51,3 +51,9 @@ reason = "four-phase level request and acknowledge between reg_clk and clk"
 scheme = "qualified"
 from = ["u_reg_bridge.command_*", "u_reg_bridge.core_rdata"]
 reason = "command and read data are held stable while the request or acknowledge that qualifies them is high"
+
+# Coverage
+[[coverage.exclude]]
+module = "xb_row_tile"
+text = ["else if (stat_addr[5:3] == 3'b001)"]
+reason = "the register bridge drives stat_addr[5:3] only with 000 (FREE) or 001 (DROPS) when stat_addr[6] is set, so the row tile's read-zero case for the other selects is not reachable from chervil_xb"

@@ -1835,6 +1835,27 @@ module chervil_xb_tb;
     for (int flow = 0; flow < FLOWS; flow++)
       if (flow_delivered[flow] == 0)
         fail($sformatf("queue %0d->%0d delivered nothing after the last core reset", flow / PORTS, flow % PORTS));
+
+    // test mode: both reset pins bypass their synchronisers
+    // The core then enters and leaves reset two edges sooner, at edge 4.
+    test_mode = 1'b1;
+    wait_cycles(4);
+    reset_delay = 4;
+    reset_request = 5;
+    wait_cycles(1);
+    wait_reset_over(60);
+    reset_delay = 6;
+    check_read(ADDR_FREE + 15, 256);
+    reg_wait(1);
+    #2.2;
+    reg_rst_n = 1'b0;
+    reg_wait(2);
+    #2.2;
+    reg_rst_n = 1'b1;
+    check_read(ADDR_SHIFT + 15, 0);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    check_read(ADDR_FREE + 15, 256);
     $display("core resets: %0d, scoreboard flushes %0d", core_resets, reset_flushes);
   endtask
 
