@@ -10,6 +10,8 @@ SIGNOFF_BUILD ?= build/signoff-runs
 all: flow
 
 include flow/Makefile.inc
+include scripts/checks.mk
+include scripts/verif.mk
 
 # CI: the README's test command
 test:
