@@ -2,6 +2,8 @@
 // The column takes the read bus of the row it was issued on in the previous cycle, through a
 // select registered with the issue. Flits queue in the output register and two spares,
 // and the column asks for a pause when the flits held and still in flight could exceed three.
+// The pause is decided in the match from four registered flags, one for each value of
+// col_stop and of the column's issue in that cycle.
 module xb_col_buffer (
   input              clk,
   input              rst,
@@ -13,13 +15,28 @@ module xb_col_buffer (
   input      [15:0]  rd_end,
   input      [1023:0] rd_data,
   input              col_stop,
-  output reg         col_valid,
-  output reg         col_start,
-  output reg         col_end,
-  output reg [63:0]  col_data,
-  output             pause_stop,
-  output             pause_go
+  output             col_valid,
+  output             col_start,
+  output             col_end,
+  output     [63:0]  col_data,
+  output reg         pause_stop_issued,
+  output reg         pause_stop_idle,
+  output reg         pause_go_issued,
+  output reg         pause_go_idle
 );
+
+  // Output register
+  // It holds the inverse of the flit. The scan flop has only QN, so its output then drives
+  // the pin without an inverter, which the 150 ps output budget needs.
+  reg        col_valid_n;
+  reg        col_start_n;
+  reg        col_end_n;
+  reg [63:0] col_data_n;
+
+  assign col_valid = ~col_valid_n;
+  assign col_start = ~col_start_n;
+  assign col_end = ~col_end_n;
+  assign col_data = ~col_data_n;
 
   // Crossbar select
   reg        read_pending;
@@ -82,13 +99,13 @@ module xb_col_buffer (
 
   always @(posedge clk) begin
     if (rst) begin
-      col_valid <= 1'b0;
+      col_valid_n <= 1'b1;
       spare_count <= 2'd0;
       spare_write <= 1'b0;
       spare_read <= 1'b0;
     end else begin
       if (output_free)
-        col_valid <= spare_any | arrival;
+        col_valid_n <= ~(spare_any | arrival);
       if (spare_push)
         spare_write <= ~spare_write;
       if (take_spare)
@@ -133,7 +150,7 @@ module xb_col_buffer (
     spare1 <= {bus_start, bus_end, bus_data};
   end
 
-  // Output register
+  // Output load
   wire [65:0] spare_head;
 
   assign spare_head = spare_read ? spare1 : spare0;
@@ -141,19 +158,62 @@ module xb_col_buffer (
   always @(posedge clk) begin
     if (output_free & (spare_any | read_pending)) begin
       if (spare_any)
-        {col_start, col_end, col_data} <= spare_head;
+        {col_start_n, col_end_n, col_data_n} <= ~spare_head;
       else
-        {col_start, col_end, col_data} <= {bus_start, bus_end, bus_data};
+        {col_start_n, col_end_n, col_data_n} <= ~{bus_start, bus_end, bus_data};
     end
   end
 
-  // Pause
-  // The column pauses when count + issued(u-1) + issued(u) - departure(u) exceeds 2. Both
-  // outcomes of col_stop come from registers, so the late col_stop only selects in the match.
-  wire [2:0] claimed;
+  // Pause flags
+  // The column pauses in cycle u when count + issued(u-1) + issued(u) - departure(u) exceeds 2.
+  // All of it but issued(u) and col_stop is known a cycle ahead, so the sums for the next
+  // cycle are registered here and the match only selects with issued and col_stop. Both
+  // outcomes of the late arrival are formed, and it selects last.
+  function [3:0] pause_flags;
+    input       arriving;
+    input       output_free;
+    input       spare_any;
+    input       take_spare;
+    input       col_valid;
+    input [1:0] spare_count;
+    input       issued;
+    reg         take_bus;
+    reg         spare_push;
+    reg         valid_next;
+    reg   [1:0] count_next;
+    reg   [2:0] held;
+    reg   [2:0] spared;
+    begin
+      take_bus = output_free & ~spare_any & arriving;
+      spare_push = arriving & ~take_bus;
+      valid_next = output_free ? (spare_any | arriving) : col_valid;
+      if (spare_push & ~take_spare)
+        count_next = spare_count + 2'd1;
+      else if (take_spare & ~spare_push)
+        count_next = spare_count - 2'd1;
+      else
+        count_next = spare_count;
+      held = {2'b00, valid_next} + {1'b0, count_next} + {2'b00, issued};
+      spared = {1'b0, count_next} + {2'b00, issued};
+      pause_flags = {held > 3'd1, held > 3'd2, spared > 3'd1, spared > 3'd2};
+    end
+  endfunction
 
-  assign claimed = {2'b00, col_valid} + {1'b0, spare_count} + {2'b00, read_pending} + {2'b00, issued};
-  assign pause_stop = claimed > 3'd2;
-  assign pause_go = col_valid ? (claimed > 3'd3) : (claimed > 3'd2);
+  wire [3:0] flags_arrival;
+  wire [3:0] flags_none;
+
+  assign flags_arrival = pause_flags(1'b1, output_free, spare_any, take_spare, col_valid, spare_count, issued);
+  assign flags_none = pause_flags(1'b0, output_free, spare_any, take_spare, col_valid, spare_count, issued);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      pause_stop_issued <= 1'b0;
+      pause_stop_idle <= 1'b0;
+      pause_go_issued <= 1'b0;
+      pause_go_idle <= 1'b0;
+    end else begin
+      {pause_stop_issued, pause_stop_idle, pause_go_issued, pause_go_idle} <= arrival ? flags_arrival : flags_none;
+    end
+  end
 
 endmodule

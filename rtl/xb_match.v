@@ -14,10 +14,12 @@ module xb_match #(
   input      [255:0] req_behind,
   input      [15:0]  end_next,
   input      [15:0]  col_stop,
-  input      [15:0]  pause_stop,
-  input      [15:0]  pause_go,
-  output reg [15:0]  gnt_valid,
-  output reg [63:0]  gnt_col,
+  input      [15:0]  pause_stop_issued,
+  input      [15:0]  pause_stop_idle,
+  input      [15:0]  pause_go_issued,
+  input      [15:0]  pause_go_idle,
+  output     [15:0]  gnt_valid,
+  output     [63:0]  gnt_col,
   output     [15:0]  issued,
   output     [63:0]  own_row
 );
@@ -105,10 +107,15 @@ module xb_match #(
   wire [15:0]  grant_same;
   wire [15:0]  grant_enable;
   wire [255:0] owned_next;
+  wire [15:0]  pause_stop;
+  wire [15:0]  pause_go;
 
   genvar row;
   genvar col;
 
+  // Pause for each value of col_stop, from the buffer's flags and this cycle's issue
+  assign pause_stop = (issued & pause_stop_issued) | (~issued & pause_stop_idle);
+  assign pause_go = (issued & pause_go_issued) | (~issued & pause_go_idle);
   assign pause = (col_stop & pause_stop) | (~col_stop & pause_go);
 
   // Merged column state
@@ -271,12 +278,19 @@ module xb_match #(
   assign issue_next = continue_map | resume_map | accept_map;
 
   // Row registers
-  integer row_index;
+  // The grant registers hold the inverse of the grant. The scan flop has only QN, so its
+  // output then drives the pin without an inverter, which the 150 ps output budget needs.
+  reg [15:0] gnt_valid_n;
+  reg [63:0] gnt_col_n;
+  integer    row_index;
+
+  assign gnt_valid = ~gnt_valid_n;
+  assign gnt_col = ~gnt_col_n;
 
   always @(posedge clk) begin
     if (rst) begin
-      gnt_valid <= 16'h0000;
-      gnt_col <= 64'h0;
+      gnt_valid_n <= 16'hffff;
+      gnt_col_n <= {64{1'b1}};
       row_won <= 16'h0000;
       accept_base <= {16{4'hf}};
       issue_map <= {256{1'b0}};
@@ -286,9 +300,9 @@ module xb_match #(
       issue_map <= issue_next;
       owned_map <= owned_next;
       accept_base <= accept_last;
-      gnt_valid <= ~row_free | accepted_row;
+      gnt_valid_n <= row_free & ~accepted_row;
       for (row_index = 0; row_index < 16; row_index = row_index + 1)
-        gnt_col[row_index*4 +: 4] <= encode(issue_next[row_index*16 +: 16]);
+        gnt_col_n[row_index*4 +: 4] <= ~encode(issue_next[row_index*16 +: 16]);
     end
   end
 

@@ -6,11 +6,12 @@ set tile_views $::env(FLOW_BUILD)/..
 set macro_lefs [list $tile_views/xb_row_tile/views/xb_row_tile.lef $tile_views/xb_col_tile/views/xb_col_tile.lef]
 set macro_libs(slow) [list $tile_views/xb_row_tile/views/xb_row_tile_SS.lib $tile_views/xb_col_tile/views/xb_col_tile_SS.lib]
 set macro_libs(fast) [list $tile_views/xb_row_tile/views/xb_row_tile_FF.lib $tile_views/xb_col_tile/views/xb_col_tile_FF.lib]
+set macro_libs(typical) [list $tile_views/xb_row_tile/views/xb_row_tile_TT.lib $tile_views/xb_col_tile/views/xb_col_tile_TT.lib]
 
 # Floorplan
 set row_tile {125.28 157.14}
 set col_tile {125.28 113.40}
-set strip 11.9
+set strip 11.8
 set channel 10.0
 set tile_halo 1.0
 

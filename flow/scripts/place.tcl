@@ -8,10 +8,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # Ports and electrical repair
-# The output budgets at tile pins are 150 ps from the flop, so port buffers start at x4.
 estimate_parasitics -placement
+
+# The functional SDC holds scan_en by case analysis, and neither buffer_ports nor
+# repair_design then buffers its thousands of loads, so its tree is built with the case lifted.
+unset_case_analysis [get_ports scan_en]
+
+# The output budgets at tile pins are 150 ps from the flop, so port buffers start at x4.
 buffer_ports -buffer_cell BUFx4f_ASAP7_75t_L
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 
@@ -21,6 +27,45 @@ check_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_passes 8
+
+# SLVT share
+# Repair turns cells to SLVT freely. A level that sets slvt_share gets its SLVT cells with
+# the most slack back to LVT, in steps of falling slack and with timing updated between
+# steps, until the share is met. The footprints are the same.
+if {[info exists slvt_share]} {
+    set cells [get_cells *]
+    set limit [expr {int($slvt_share * [llength $cells])}]
+    foreach floor {250 180 140 110 90 75 60} {
+        set slvt {}
+        foreach cell $cells {
+            if {[string match *_ASAP7_75t_SL [get_property $cell ref_name]]} {
+                lappend slvt $cell
+            }
+        }
+        set excess [expr {[llength $slvt] - $limit}]
+        if {$excess <= 0} {
+            break
+        }
+        set candidates {}
+        foreach cell $slvt {
+            set worst 1e9
+            foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            if {$worst > $floor} {
+                lappend candidates [list $worst $cell]
+            }
+        }
+        foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 [expr {$excess - 1}]] {
+            set cell [lindex $candidate 1]
+            set master [get_property $cell ref_name]
+            replace_cell $cell [lindex [get_lib_cells */[string range $master 0 end-3]_L] 0]
+        }
+    }
+}
 detailed_placement
 optimize_mirroring
 check_placement
@@ -38,4 +83,11 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
+set slvt 0
+foreach cell [get_cells *] {
+    if {[string match *_ASAP7_75t_SL [get_property $cell ref_name]]} {
+        incr slvt
+    }
+}
+puts [format "SLVT cells %d of %d" $slvt [llength [get_cells *]]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_drv.rpt

@@ -22,7 +22,8 @@ proc scan_flops {block} {
     return $flops
 }
 
-# Replace every DFFHQN by its SDFH twin under the same name, with SE on scan_en.
+# Replace every DFFHQN by its SDFH twin under the same name, with SE on scan_en. The twin
+# joins the old flop's group, so that a placement region set at the floorplan holds it.
 # SI is left for the stitching below.
 proc swap_scan_flops {block scan_enable} {
     set db [ord::get_db]
@@ -41,12 +42,16 @@ proc swap_scan_flops {block scan_enable} {
             continue
         }
         set name [$inst getName]
+        set group [$inst getGroup]
         set nets {}
         foreach pin {D CLK QN} {
             dict set nets $pin [[$inst findITerm $pin] getNet]
         }
         odb::dbInst_destroy $inst
         set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+        if {$group ne "NULL"} {
+            $group addInst $flop
+        }
         dict for {pin net} $nets {
             if {$net ne "NULL"} {
                 [$flop findITerm $pin] connect $net
@@ -85,11 +90,43 @@ proc flop_output {block flop} {
     return $net
 }
 
+# Placed flops: the one nearest to a placed port moves to the end of its chain. The port
+# is timed in the functional mode too, and the last flop drives it straight from QN.
+proc end_near_port {block chain port_name} {
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL" || [llength $chain] < 2} {
+        return $chain
+    }
+    set port [$bterm getBBox]
+    if {[$port dx] == 0 && [$port dy] == 0 && [$port xMin] == 0 && [$port yMin] == 0} {
+        return $chain
+    }
+    set best -1
+    set best_distance 0
+    set position 0
+    foreach flop $chain {
+        if {![$flop isPlaced]} {
+            return $chain
+        }
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - [$port xCenter]) + abs($y - [$port yCenter])}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $position
+            set best_distance $distance
+        }
+        incr position
+    }
+    set nearest [lindex $chain $best]
+    return [concat [lreplace $chain $best $best] [list $nearest]]
+}
+
 # Link each chain scan_in[i] -> SI ... QN -> scan_out[i], from chain first on. Chains arrive as
 # lists of flops in shift order.
 proc stitch_chains {block chains {first 0}} {
     set index $first
     foreach chain $chains {
+        set chain [end_near_port $block $chain "scan_out\[$index\]"]
+
         # A chain must not end on a synchroniser's first stage, which the crossing check
         # rejects, so such a flop trades places with the one before it.
         set last [lindex $chain end]
@@ -114,6 +151,10 @@ proc stitch_chains {block chains {first 0}} {
             set tie [[lindex [$old getITerms] 0] getInst]
             odb::dbInst_destroy $tie
             odb::dbNet_destroy $old
+        } elseif {$old ne "NULL" && [$old getName] eq [$out getName]} {
+            # A net left with the port's name still drives logic; write_verilog would
+            # join it to the port.
+            $old rename "[$out getName]_internal"
         }
         incr index
     }

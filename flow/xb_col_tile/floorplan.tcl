@@ -67,8 +67,6 @@ for {set row 12} {$row < 16} {incr row} {
 }
 
 # Each column leaves on the south edge, column 0 to the west, into the egress stage below.
-# The stop bits feed the match late in the cycle, so all 16 sit at the west end of the edge
-# instead of with their columns.
 set south_span [expr {($core_right - $core_margin) / 16.0}]
 for {set column 0} {$column < 16} {incr column} {
     set pins [list "col_valid\[$column\]" "col_start\[$column\]" "col_end\[$column\]"]
@@ -80,6 +78,8 @@ for {set column 0} {$column < 16} {incr column} {
         -region bottom:[expr {$left + 0.2}]-[expr {$left + $south_span - 0.2}]
 }
 
+# The stop bits feed the match late in the cycle, so all 16 sit at the west end of the edge
+# instead of with their columns.
 set stop_pins {}
 for {set column 0} {$column < 16} {incr column} {
     lappend stop_pins "col_stop\[$column\]"
@@ -87,13 +87,16 @@ for {set column 0} {$column < 16} {incr column} {
 set_io_pin_constraint -group -order -pin_names $stop_pins \
     -region bottom:[expr {$core_margin + 0.2}]-[expr {$core_margin + 3 * $south_span - 0.2}]
 
-set other_pins {clk rst scan_en}
-foreach {port width} {scan_in 4 scan_out 4} {
-    for {set bit 0} {$bit < $width} {incr bit} {
-        lappend other_pins "$port\[$bit\]"
-    }
+# Scan chains are bands of the placement from north to south, so each chain's ports sit on
+# the east edge, which has no other pins, at the height of its band.
+set band_height [expr {($core_top - $core_margin) / double($scan_chains)}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set top [expr {$core_top - $chain * $band_height}]
+    set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] \
+        -region right:[expr {$top - $band_height + 1.0}]-[expr {$top - 1.0}]
 }
-set_io_pin_constraint -pin_names $other_pins -region top:*
+
+set_io_pin_constraint -pin_names {clk rst scan_en} -region top:*
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5}
 
 write_stage $build/2_floorplan.odb

@@ -16,5 +16,6 @@ set target_utilisation 50
 # Placement and scan
 set top_layer M6
 set place_density 0.58
+set slvt_share 0.23
 set scan_chains 4
 set scan_first_chain 0
