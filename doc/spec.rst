@@ -553,6 +553,12 @@ uncertainty.
      - 540, crossbar and setup
      - 30
      - 1140
+   * - ``col_stop``, top egress flop to grant flop
+     - 100 at the flop
+     - 120
+     - 891, pause, match and setup
+     - 30
+     - 1141
    * - credit mask, row flop to ``crd_mask``
      - 150 at the pin
      - 300
@@ -575,7 +581,9 @@ uncertainty.
 Each tile's SDC carries its own side of a row. The source side sees an output
 delay equal to the wire, the skew reserve and the destination budget, and the
 destination side an input delay equal to the source budget, the wire and the
-skew reserve, so the uncertainty is taken once at each end. The credit-mask
+skew reserve, so the uncertainty is taken once at each end. The ``col_stop``
+row starts at a top flop below the column tile with no logic after it, so its
+source budget is smaller than a tile's and the match gets the rest. The credit-mask
 row is not between tiles. Its 161 ps of slack must cover the clock insertion
 delay from the ``clk`` pin to the mask flops. The flat timing run across the
 levels checks every sum.

@@ -29,4 +29,7 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 15   top, tile views of runs 11 and 13      place        +32.4   0.0     -1.6                      95,294            12_top_placement
 16   column tile, match pins at northwest   place        -144.7  -80.4   +14.6                     6,924             13_col_tile_match_pins
 17   top, tile views of runs 16 and 13      place        +2.0    0.0     -1.8                      95,468            12_top_placement
+18   row tile, reset fix, scan_en tree      place        -34.0   -1.05   -1.0                      10,011    56,407  15_row_tile_route
+19   row tile, clock tree                   cts          -22.8   -0.51   +7.6                      10,308            15_row_tile_route
+20   column tile, pause outcomes ahead      place        -218.2  -120.7  +14.0                     6,871     56,717  14_col_tile_pause_flags
 ===  =====================================  ===========  ======  ======  =======  ========  =====  ========  ======  =========================

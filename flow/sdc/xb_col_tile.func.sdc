@@ -46,10 +46,12 @@ set_input_delay {*}$outside -max 600 [get_ports rd_*]
 set_input_delay {*}$outside -min 0 [get_ports rd_*]
 
 # Column outputs and stop to the egress stage
-# col_stop is a flop in the egress stage right below the tile and feeds the pause and the match.
 set_output_delay {*}$outside -max 991 [get_ports {col_valid col_start col_end col_data}]
 set_output_delay {*}$outside -min 0 [get_ports {col_valid col_start col_end col_data}]
-set_input_delay {*}$outside -max 400 [get_ports col_stop]
+
+# col_stop comes from a flop of the egress stage right below the tile, with no logic after
+# it: 100 at the flop, 120 of wire along the south edge and 30 of skew.
+set_input_delay {*}$outside -max 250 [get_ports col_stop]
 set_input_delay {*}$outside -min 0 [get_ports col_stop]
 
 # Scan

@@ -1,0 +1,62 @@
+Column tile with registered pause outcomes
+==========================================
+
+At run 16's global placement the match filled a band of about 115 x 38 um across the
+north of the tile rather than a compact block. Its register-to-register path went
+from the accept register through the column buffer's pause logic and back into the
+match, arriving at 375 ps. The worst output, ``scan_out[1]``, came from a chain-end
+flop in the southeast corner driving 20.6 fF, and the ``gnt`` and ``col`` outputs
+passed through flop, inverter, buffers and the port buffer.
+
+Run 20 changes three things. The column buffer registers the four pause outcomes a
+cycle ahead (stop or go, with and without a read issued in the cycle), and the match
+picks one with ``issued`` and then ``col_stop``. The grant and column output registers
+hold the inverse, so that the scan flop's QN drives each pin without an inverter. The
+scan ports sit on the east edge at the height of each chain's band, and the flop
+nearest ``scan_out`` ends its chain. After repair a step returns the SLVT cells with
+the most slack to LVT until 23% of the cells are SLVT (``slvt_share`` in the tile's
+settings). The bench and the column unit bench pass unchanged, with the same figures.
+
+A placement region for the match was tried at global placement and dropped. The
+timing-driven placer keeps its buffers, which join no group, so they were placed
+outside a 62.7 um square region and one of them took 140 ps to drive 15.8 fF; worst
+slack was -626 ps. The scan swap now keeps each flop's group, so the region can be
+tried again once the buffers can follow it.
+
+The netlist was built at two threads in a copy of the tree and ``flow/scripts/place.tcl``
+then ran at four, so a rebuild at ``FLOW_THREADS=4`` places differently. The log
+ends with::
+
+    worst slack max -218.2
+    tns max -120694.3
+    worst slack min 14.0
+    Design area 6871 um^2 50% utilization.
+    SLVT cells 13044 of 56717
+
+=============================  ==========  ==========
+Worst slack (ps)               Run 16      Run 20
+=============================  ==========  ==========
+``col_stop``                   -144.7      -218.2
+``req_start``                  -127.2      -169.8
+``req_single``                 -110.6      -159.3
+``req_behind``                 -95.9       -136.4
+``end_next``                   -104.1      -148.6
+register to register           -78.8       -66.7
+``gnt_valid`` / ``gnt_col``    -82.3       -53.8
+``col_valid`` / ``col_data``   -61.5       -44.4
+``scan_out``                   -103.9      -3.4
+TNS (ns)                       -80.4       -120.7
+SLVT share                     32.2%       23.0%
+=============================  ==========  ==========
+
+Synthesis gives 47,852 cells (run 16's netlist 48,207). The floorplan check passes at
+50.2%. Outputs, register paths and the SLVT share now meet their targets, but the match
+inputs lose about 260 ps to placement. The ``col_stop`` input alone spends 92 ps
+driving 28.4 fF and passes nine buffers.
+
+``col_stop`` is not in the plan's budget table and had been given the 400 ps of a
+tile-to-tile input. It starts at an egress flop right below the tile with no logic
+after it, so its budget is now 250 ps (100 at the flop, 120 of wire, 30 of skew; see
+the specification, Timing budgets between levels). The request inputs keep the plan's
+400 ps. Fanout trees for the late inputs and a region that holds the placer's
+buffers are the next steps.
