@@ -45,6 +45,23 @@ flow: $(foreach level,$(LEVELS),flow-$(level))
 clean:
 	rm -rf build/*
 
+# Every level from a clean checkout to GDS, then the whole sign-off of each level and the
+# project's own checks. The tiles' runs go to build/signoff, where the top's levels check
+# finds them. Every step runs, and the target fails if any failed or any level is OPEN.
+signoff:
+	@status=0; \
+	$(MAKE) -j2 flow-xb_row_tile-views flow-xb_col_tile-views || status=1; \
+	$(MAKE) flow-chervil_xb-gds || status=1; \
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml > build/signoff_$$level.log 2>&1; \
+		tail -1 build/signoff_$$level.log; \
+		grep -q "^SIGNOFF PASS" build/signoff_$$level.log || status=1; \
+	done; \
+	$(MAKE) checks SCAN_STAGE=9_final || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-flush SCAN_STAGE=9_final || status=1; \
+	exit $$status
+
 # Layout pictures for runs/, from the placed databases
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)

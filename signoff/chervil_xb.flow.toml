@@ -10,7 +10,8 @@ sdc = ["flow/sdc/chervil_xb.shift.sdc"]
 
 [files]
 synth = "build/flow/chervil_xb/1_synth.v"
-odb = "build/flow/chervil_xb/5_place.odb"
+odb = "build/flow/chervil_xb/9_final.odb"
+gds = "build/flow/chervil_xb/9_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

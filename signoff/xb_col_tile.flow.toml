@@ -10,7 +10,8 @@ sdc = ["flow/sdc/xb_col_tile.shift.sdc"]
 
 [files]
 synth = "build/flow/xb_col_tile/1_synth.v"
-odb = "build/flow/xb_col_tile/5_place.odb"
+odb = "build/flow/xb_col_tile/9_final.odb"
+gds = "build/flow/xb_col_tile/9_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -55,7 +56,7 @@ load_ff = 10
 [[timing.port]]
 name = "col_stop*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

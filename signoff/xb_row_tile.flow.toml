@@ -10,7 +10,8 @@ sdc = ["flow/sdc/xb_row_tile.shift.sdc"]
 
 [files]
 synth = "build/flow/xb_row_tile/1_synth.v"
-odb = "build/flow/xb_row_tile/5_place.odb"
+odb = "build/flow/xb_row_tile/9_final.odb"
+gds = "build/flow/xb_row_tile/9_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,19 +1,24 @@
-# Abstract and timing view of a tile, one corner a session
+# Abstract and timing view of a routed level, one corner a session
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 
 # With both corners loaded the fast view takes the slow clock-to-output, so each
-# corner is written from a session of its own.
+# corner is written from a session of its own. FLOW_VIEWS leaves the clock port's driving
+# cell out of the SDC, because write_timing_model would add its delay to every arc.
 set corner $::env(FLOW_CORNER)
 set ::env(FLOW_VIEWS) 1
 set tag [dict get {slow SS typical TT fast FF} $corner]
 read_kit $corner
-read_db $build/5_place.odb
+read_db $build/9_final.odb
+read_spef $build/9_final.spef
+
+# The SDC sets loads, and a load set after the SPEF is timed wrongly until it is read again.
+set ::clock_tree_built 1
 read_sdc $sdc_func
-source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef $build/9_final.spef
 
 file mkdir $build/views
-estimate_parasitics -placement
 write_timing_model -library_name ${level}_$tag $build/views/${level}_$tag.lib.tmp
 file rename -force $build/views/${level}_$tag.lib.tmp $build/views/${level}_$tag.lib
 

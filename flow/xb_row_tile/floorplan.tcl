@@ -23,8 +23,10 @@ proc snap {value pitch} {
 }
 
 # Register files by row
-# The payload banks stand in one row along the south edge, under the read bus pins, so that
-# the read bus leaves the tile within its budget. The link banks stand along the north edge.
+# The payload banks stand in one row along the south edge, over the read bus pins, so that
+# the read bus leaves the tile within its budget. Their obstructions reach M4, so no
+# horizontal layer crosses them: they stand on a routing strip that carries the pins'
+# wires sideways to the channels. The link banks stand along the north edge.
 # Every bank is R0, so its pins (west edge, M4) face a routing channel that leads straight
 # into the logic between the two macro rows. Rows go from west to east in row order.
 set payload_pitch [expr {2 * ($macro_channel + 8.36)}]
@@ -38,7 +40,7 @@ foreach inst [$block getInsts] {
     }
     if {$kind eq "payload"} {
         set x [expr {$core_right - (4 - $row) * $payload_pitch + $macro_channel + $bank * ($macro_channel + 8.36)}]
-        set y $core_margin
+        set y [expr {$core_margin + $payload_strip}]
     } else {
         set x [expr {$core_right - (4 - $row) * $link_pitch + $macro_channel}]
         set y [expr {$north_y + (1 - $bank) * $link_stack}]
@@ -46,6 +48,12 @@ foreach inst [$block getInsts] {
     set x [expr {$core_margin + [snap [expr {$x - $core_margin}] 0.054]}]
     place_macro -macro_name $name -orientation R0 -location [list $x $y]
 }
+
+# The routing strip holds no cells.
+set dbu [$block getDbUnitsPerMicron]
+set strip_left [expr {$core_right - 4 * $payload_pitch}]
+odb::dbBlockage_create $block [expr {round($strip_left * $dbu)}] [expr {round($core_margin * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [expr {round(($core_margin + $payload_strip) * $dbu)}]
 
 # Taps, with rows cut around the register files
 tapcell -distance 25 \
