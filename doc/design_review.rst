@@ -109,7 +109,9 @@ from the first synthesis and floorplan, and is still open.
      - serious
      - Each port keeps its egress register and one spare in the top, and the
        other places are in the column tile (three since d).
-     - floorplan check of the top
+     - channel check of the top (``scripts/check_channels.tcl``): at the top's
+       placement of run 17 the south strip (274.4 x 11.9 um) holds cells at
+       23% of its area
    * - 12
      - With the column tile above tile 3, 1,088 egress wires cross tile 3 on
        M7, 93% of its derated tracks before power, and tile 3's supply drops
@@ -118,14 +120,17 @@ from the first synthesis and floorplan, and is still open.
      - The column tile sits on the south edge with tile 3 above it at the
        inner corner, so the egress buses leave straight into the egress
        stage. All row tiles are placed R0.
-     - top global route, overflow by layer
+     - top global route, overflow by layer (not run yet: the top has not
+       reached global route)
    * - 13
      - Every tile-to-tile budget summed to 1,140 ps of the 1,141.5 ps left
        after uncertainty, with nothing for skew between the tiles' clock pins
        and OCV on the top tree.
      - minor
      - Each top wire gets 220 ps and 30 ps is kept for that skew.
-     - flat timing across the levels
+     - flat timing across the levels (``scripts/flat_timing.tcl``), which also
+       holds the tiles' mean clock insertion within 30 ps of each other. It has
+       run only on placed netlists with ideal clocks so far.
    * - 14
      - A 235 x 390 um box leaves a 17.5 um west channel and 30 um of height
        for two channels in the southeast quarter, against the 12 um limit.
@@ -133,7 +138,10 @@ from the first synthesis and floorplan, and is still open.
      - The outline is derived from the tile heights with
        ``h_row = 2*h_col + 2c``. The estimate is now 224 x 404 um, to be
        replaced from the first synthesis.
-     - floorplan check of the top
+     - channel check of the top: at run 17 every channel with rows is 9.99 to
+       11.90 um wide except the north strip of the west arm, 12.07 um because
+       the die height is rounded up to whole rows. The strips are now 11.8 um,
+       which leaves 11.94 um there; the top has not been placed with them yet.
    * - a
      - Two rows and two columns with interleaved 8-flit packets. One queue's
        row and column are never free in the same cycle, so it is never

@@ -107,6 +107,18 @@ for {set i1 0} {$i1 < $columns} {incr i1} {
 # Widths
 # Only a channel that holds placement rows carries logic. The core margin along the
 # outline holds none.
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+        continue
+    }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    lappend cells [list [expr {[$box xMin] + $width / 2}] [expr {[$box yMin] + $height / 2}] [expr {double($width) * $height}]]
+}
+
 set failures 0
 set checked 0
 foreach channel $channels {
@@ -137,8 +149,19 @@ foreach channel $channels {
         continue
     }
     incr checked
+
+    # Cell utilisation of the channel, reported for the floorplan but not judged
+    set used 0.0
+    foreach cell $cells {
+        lassign $cell cx cy area
+        if {$cx > $x1 && $cx < $x2 && $cy > $y1 && $cy < $y2} {
+            set used [expr {$used + $area}]
+        }
+    }
+    set utilisation [expr {100.0 * $used / (double($x2 - $x1) * ($y2 - $y1))}]
+
     set verdict [expr {$width <= 12.0 ? "PASS" : "FAIL"}]
-    puts [format "%s channel %.2f um wide, %.1f um long: %s" $verdict $width $length $where]
+    puts [format "%s channel %.2f um wide, %.1f um long, cells %.0f%%: %s" $verdict $width $length $utilisation $where]
     if {$verdict eq "FAIL"} {
         incr failures
     }
