@@ -18,6 +18,16 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -buffer_cell BUFx4f_ASAP7_75t_L
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# An inner net that keeps a port's name, as a scan-out net can after the port buffers go
+# in, is joined to that port by write_verilog, so it is renamed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && [$bterm getNet] ne $net} {
+        $net rename "[$bterm getName]_inner"
+    }
+}
 detailed_placement
 check_placement
 

@@ -49,11 +49,13 @@ foreach inst [$block getInsts] {
     place_macro -macro_name $name -orientation R0 -location [list $x $y]
 }
 
-# The routing strip holds no cells.
+# The routing strip keeps logic out by a soft blockage. The port buffers of the pins under
+# the banks still have to stand there, and a hard blockage left them no legal site.
 set dbu [$block getDbUnitsPerMicron]
 set strip_left [expr {$core_right - 4 * $payload_pitch}]
-odb::dbBlockage_create $block [expr {round($strip_left * $dbu)}] [expr {round($core_margin * $dbu)}] \
-    [expr {round($core_right * $dbu)}] [expr {round(($core_margin + $payload_strip) * $dbu)}]
+set strip [odb::dbBlockage_create $block [expr {round($strip_left * $dbu)}] [expr {round($core_margin * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [expr {round(($core_margin + $payload_strip) * $dbu)}]]
+$strip setSoft
 
 # Taps, with rows cut around the register files
 tapcell -distance 25 \
