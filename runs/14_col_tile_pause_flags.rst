@@ -60,3 +60,23 @@ after it, so its budget is now 250 ps (100 at the flop, 120 of wire, 30 of skew;
 the specification, Timing budgets between levels). The request inputs keep the plan's
 400 ps. Fanout trees for the late inputs and a region that holds the placer's
 buffers are the next steps.
+
+Run 21 places the committed RTL with that budget, built by the flow itself
+(``make flow-xb_col_tile-cts FLOW_BUILD=build/flow FLOW_THREADS=4
+FLOW_ROUTE_THREADS=8``)::
+
+    worst slack max -121.9
+    tns max -46226.9
+    worst slack min 13.8
+    Design area 6834 um^2 50% utilization.
+    SLVT cells 12948 of 56296
+
+All 20 reported paths now start at ``req_start`` or ``req_single`` and end at the
+grant registers after about 21 cell levels, with little wire delay: the match's
+depth is the limit, not placement. The clock tree ends at -140.9 ps, TNS -58.9 ns,
+hold +6.3 ps and 52% utilisation. A match whose grant and accept pickers are flat
+AND-OR terms against a priority order decoded from the pointers, with one 17-way end
+select a row, takes the worst request path from 21 to 16 levels (+50.7 to
++115.5 ps with ideal wires at synthesis) for about 5,100 more cells. It matches the
+old match in every cycle on random inputs and passes the bench, and has not been
+placed with repair.

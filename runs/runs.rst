@@ -32,4 +32,8 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 18   row tile, reset fix, scan_en tree      place        -34.0   -1.05   -1.0                      10,011    56,407  15_row_tile_route
 19   row tile, clock tree                   cts          -22.8   -0.51   +7.6                      10,308            15_row_tile_route
 20   column tile, pause outcomes ahead      place        -218.2  -120.7  +14.0                     6,871     56,717  14_col_tile_pause_flags
+21   column tile, col_stop budget 250 ps    place        -121.9  -46.2   +13.8                     6,834     56,296  14_col_tile_pause_flags
+21   column tile, clock tree                cts          -140.9  -58.9   +6.3                      7,178             14_col_tile_pause_flags
+13   row tile, clock tree (trial d)         cts          -67.3   -0.86   +7.0                      10,235            15_row_tile_route
+13   row tile, global route                 grt (fail)                            401                                15_row_tile_route
 ===  =====================================  ===========  ======  ======  =======  ========  =====  ========  ======  =========================
