@@ -24,8 +24,9 @@ something in [runs/runs.rst](runs/runs.rst).
 
 Figures are from the runs named, on the committed RTL unless the run says
 otherwise. Timing is setup slack at the slow corner (SS, 0.63 V, 100 C) with
-scan flops, clock gates, 5% OCV and 35 ps of uncertainty, on the placed
-database with estimated parasitics and ideal clocks. Register-file figures
+scan flops, clock gates, 5% OCV and 35 ps of uncertainty, with parasitics
+estimated from placement, on ideal clocks at placement and on the built tree after
+it. Register-file figures
 rest on the kit's typical-only macro views and are estimates.
 
 | Target | Specification | Measured | Run |
@@ -35,35 +36,51 @@ rest on the kit's typical-only macro views and are estimates.
 | Restructured RTL against the reference model | flit for flit, cycle for cycle | equal in all 2,500 cycles of the workload and of the random-ready vectors | bench runs test=workload and test=pause_end |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `signoff run signoff/chervil_xb.toml --only mutants` |
 | Murphi models (credit scheme, row pipeline) | no error | no error, 378,352 and 16,734 states | `make model`, [doc/model_checking.rst](doc/model_checking.rst) |
-| Placed setup slack, row tile | no worse than -59 ps | -52.5 ps | runs/10_row_tile_restructured.rst, run 13 |
-| Placed setup slack, column tile | no worse than -59 ps | -144.7 ps (open) | runs/13_col_tile_match_pins.rst, run 16 |
-| Placed setup slack, top | no worse than -59 ps | +2.0 ps (against the tiles' views) | runs/12_top_placement.rst, run 17 |
-| Utilisation at placement | 52% row tile, 50% column tile | 52.1%, 50.6% | runs 13 and 16 |
-| Top channels | at most 12 um | 11.9 um | runs/08_top_placement.rst |
-| SLVT share of cells | at most 25% | row tile 19.8%, column tile 32.2% (open), top 1.7% | runs 13, 16 and 17 |
+| Placed setup slack, row tile | no worse than -59 ps | -34.0 ps placed, -22.8 ps after the clock tree (hold +7.6 ps) | runs/15_row_tile_route.rst, runs 18 and 19 |
+| Placed setup slack, column tile | no worse than -59 ps | -121.9 ps placed, -140.9 ps after the clock tree (open) | runs/14_col_tile_pause_flags.rst, run 21 |
+| Placed setup slack, top | no worse than -59 ps | +2.0 ps (against the placed tiles' views of runs 16 and 13) | runs/12_top_placement.rst, run 17 |
+| Utilisation at placement | 52% row tile, 50% column tile | 52%, 50% | runs 18 and 21 |
+| Top channels | at most 12 um | 9.99 to 11.90 um, and 12.07 um at the west arm's north strip (open) | `scripts/check_channels.tcl` on run 17 |
+| SLVT share of cells | at most 25% | row tile 19.4%, column tile 23.0%, top 1.7% | runs 18, 21 and 17 |
 | Outline | L around the statistics block in the northeast quarter | notch of 137.2 x 213.0 um where the quarter is 137.2 x 257.7 um (open) | doc/spec.rst, Floorplan |
 | Cells at synthesis | estimates 21,000 row tile, 23,000 column tile, 10,000 top | 54,577, 48,207, 8,960 | the synthesis of runs 13, 11 and 15 (runs/09_pool_depth.rst) |
-| Static IR drop, hold, routing, DRC, LVS | as the specification states | not measured yet: nothing is routed | |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100%, one unreachable case excluded | `signoff run signoff/chervil_xb.toml --only coverage` |
+| Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
+| Static IR drop, routing, DRC, LVS, whole sign-off | as the specification states | not measured yet: no level is routed | |
 
 
 ## Status
 
 The RTL, the reference model, the testbench and the specification are
 complete for the base revision. `signoff run --only lock,design,bench` passes at
-every level and the mutants check passes at the top. Every level is synthesised
-at full size and placed on its floorplan, and the row tile and the top are
-within 5% of the period at placement.
+every level, and mutants and coverage pass at the top. The project's own
+stages now go on from placement through clock tree, global and detailed
+routing, fill, GDS and the tiles' views, but no level has passed global route
+yet: detailed routing, fill, GDS and the views have not run, no whole
+`signoff run` has been made, and the design is not signed off.
 
 Open, and listed in [signoff/pending](signoff/pending):
 
-- The column tile's match loop is 145 ps short at placement, and its SLVT share
-  is 32%.
+- The column tile is 122 ps short at placement and 141 ps after its clock tree.
+  The worst paths go from the request inputs through about 21 levels of the
+  match. A flatter match that removes five of those levels has passed the
+  bench but has not been placed.
+- The row tile's first global route overflowed over the payload banks, which no
+  horizontal layer crosses. The banks now stand on a routing strip, and the
+  tile is being placed again on that floorplan.
+- The top's clock tree is not yet balanced to the tiles' own insertion delays,
+  and the top has not been placed on the routed tiles' views.
+- The west arm's north strip came out 12.07 um wide on run 17. The strips are
+  now 11.8 um, which leaves 11.94 um there once the top is placed again.
 - The column tile is 0.72 of the row tile's height, so the L outline leaves the
   statistics block 213.0 um of the 257.7 um that its quarter needs (design
-  review finding f).
-- Clock trees, routing, GDS, the whole sign-off run, flat timing, coverage and
-  the scan flush simulation are not done. The design is not signed off.
-- The empty-queue floor (the ECO revision) is not started.
+  review finding f). RTL freeze and the outline in the limits wait for the
+  column tile.
+- Flat timing and the own checks of clocks, utilisation and SLVT share have run
+  only on placed or clock-tree databases, and the scan flush passes on the
+  top's chains but not yet on a final tile netlist.
+- The empty-queue floor (the ECO revision) is not started; the row tile carries
+  its spare gates beside the credit-mask flops.
 
 
 ## Required tools
@@ -79,11 +96,16 @@ Open, and listed in [signoff/pending](signoff/pending):
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command that CI runs (`.ci/run` installs what it needs and calls it): reference model self-test, `signoff run --only lock,design,bench` at every level with mutants at the top, the row tile's flow through global placement with the floorplan check, and `signoff run --early` on every level |
+| `make test` | The test command that CI runs (`.ci/run` installs what it needs and calls it): reference model self-test, `signoff run --only lock,design,bench` at every level with mutants and coverage at the top, the row tile's flow through global placement with the floorplan check, and `signoff run --early` on every level |
 | `make model` | Murphi models of the credit scheme and of the row pipeline (outside CI, about 2 minutes) |
 | `make vectors` | Regenerates the workload vectors in `tests/cases` from the reference model |
-| `make flow-LEVEL` | Synthesis and the project's own stages through placement of one level (`xb_row_tile`, `xb_col_tile`, `chervil_xb`) |
+| `make flow-LEVEL` | Synthesis and the project's own stages to GDS of one level (`xb_row_tile`, `xb_col_tile`, `chervil_xb`); `make flow-LEVEL-STAGE` stops at a stage (see flow/README.rst) |
+| `make flow-TILE-views`, `make flow-LEVEL-handoff` | A tile's abstract, Liberty for each corner and GDS for the top; the hand-off views of a level |
 | `make flow-check` | Holds every placed level to its floorplan and scan targets |
+| `make checks` | The project's own checks on every final database: SLVT share, utilisation, top channels, clock skew and insertion, flat timing (`make checks-bad` shows each failing on a bad input) |
+| `make xcheck` | Four-state Icarus simulation: no control output unknown after reset |
+| `make scan-flush` | Shifts a pattern through every scan chain of each level's netlist |
+| `make signoff` | Every level from a clean checkout to GDS, the whole `signoff run` of each, and the checks above (hours, outside CI) |
 
 `build/` holds every generated file. It may be a symbolic link to a larger
 disk, and every result is rebuilt from the committed files.
