@@ -80,3 +80,17 @@ select a row, takes the worst request path from 21 to 16 levels (+50.7 to
 +115.5 ps with ideal wires at synthesis) for about 5,100 more cells. It matches the
 old match in every cycle on random inputs and passes the bench, and has not been
 placed with repair.
+
+Run 23 places that flatter match (commit 29571f2, branch ``wip/match-flat``, with
+``make flow-xb_col_tile-place FLOW_THREADS=4`` in its own checkout)::
+
+    worst slack max -103.6
+    tns max -37027.4
+    worst slack min 14.7
+    Design area 7449 um^2 54% utilization.
+    SLVT cells 14303 of 62190
+
+Slack improves by 18 ps and TNS by 9 ns against run 21, but the tile grows by 615 um2
+and ends four points over its 50% target, outside the floorplan check's three. The
+flatter pickers alone do not reach -59 ps, so the match stays on the main line as in
+run 21 until a form is found that gains more for less area.

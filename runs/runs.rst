@@ -36,4 +36,7 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 21   column tile, clock tree                cts          -140.9  -58.9   +6.3                      7,178             14_col_tile_pause_flags
 13   row tile, clock tree (trial d)         cts          -67.3   -0.86   +7.0                      10,235            15_row_tile_route
 13   row tile, global route                 grt (fail)                            401                                15_row_tile_route
+22   row tile, banks on a routing strip     place        -56.5   -2.62   -1.1                      10,017    56,471  15_row_tile_route
+22   row tile, clock tree                   cts          -42.8   -1.22   +7.2                      10,310            15_row_tile_route
+23   column tile, flat match pickers        place        -103.6  -37.0   +14.7                     7,449     62,190  14_col_tile_pause_flags
 ===  =====================================  ===========  ======  ======  =======  ========  =====  ========  ======  =========================

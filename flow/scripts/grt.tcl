@@ -50,10 +50,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Electrical repair
+# With routed parasitics repair_design routes its new nets incrementally, and on the row
+# tile that stopped on one of them (GRT-0183, heap underflow in 3D maze routing). It works
+# on placement estimates here, and the design is routed again whole after it.
+estimate_parasitics -placement
 repair_design
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_design.rpt
+global_route -congestion_iterations 100 -congestion_report_file $reports/7_grt_congestion_design.rpt
 
 # Setup and hold repair
 # Hold keeps the 8 ps of the clock tree stage, with the HB delay cells free.
@@ -61,11 +64,10 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_passes 8
 unset_dont_use {HB*_ASAP7_75t_*}
 repair_timing -hold -hold_margin 8
-global_route -start_incremental
 detailed_placement
 optimize_mirroring
-global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_timing.rpt
 check_placement
+global_route -congestion_iterations 100 -congestion_report_file $reports/7_grt_congestion_timing.rpt
 
 global_connect
 write_stage $build/7_grt.odb
