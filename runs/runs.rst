@@ -39,4 +39,6 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 22   row tile, banks on a routing strip     place        -56.5   -2.62   -1.1                      10,017    56,471  15_row_tile_route
 22   row tile, clock tree                   cts          -42.8   -1.22   +7.2                      10,310            15_row_tile_route
 23   column tile, flat match pickers        place        -103.6  -37.0   +14.7                     7,449     62,190  14_col_tile_pause_flags
+22   row tile, global route and repair      grt          -343.9  -9.73   +4.0     0                10,330            15_row_tile_route
+21   column tile, global route and repair   grt          -656.1  -345.2  +3.7     0                                  16_col_tile_route
 ===  =====================================  ===========  ======  ======  =======  ========  =====  ========  ======  =========================

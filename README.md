@@ -46,7 +46,8 @@ rest on the kit's typical-only macro views and are estimates.
 | Cells at synthesis | estimates 21,000 row tile, 23,000 column tile, 10,000 top | 54,577, 48,207, 8,960 | the synthesis of runs 13, 11 and 15 (runs/09_pool_depth.rst) |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100%, one unreachable case excluded | `signoff run signoff/chervil_xb.toml --only coverage` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
-| Static IR drop, routing, DRC, LVS, whole sign-off | as the specification states | not measured yet: no level is routed | |
+| Global route overflow | none | row tile 0, column tile 0 (setup -343.9 and -656.1 ps after repair, open) | runs/15_row_tile_route.rst run 22, runs/16_col_tile_route.rst run 21 |
+| Static IR drop, detailed routing, DRC, LVS, whole sign-off | as the specification states | not measured yet: no level is routed in detail | |
 
 
 ## Status
@@ -66,8 +67,10 @@ Open, and listed in [signoff/pending](signoff/pending):
   match. A flatter match that removes five of those levels has passed the
   bench but has not been placed.
 - The row tile's first global route overflowed over the payload banks, which no
-  horizontal layer crosses. The banks now stand on a routing strip, and the
-  tile is being placed again on that floorplan.
+  horizontal layer crosses. On a routing strip under the banks it routes with no
+  overflow (run 22), but the strip pushed the read-bus muxes away from their
+  pins and the tile reads -343.9 ps after global route and repair. The column
+  tile routes globally with no overflow but reads -656.1 ps after repair.
 - The top's clock tree is not yet balanced to the tiles' own insertion delays,
   and the top has not been placed on the routed tiles' views.
 - The west arm's north strip came out 12.07 um wide on run 17. The strips are
