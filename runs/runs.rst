@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every run that decided something, in order. Slack is at the slow corner with ideal
-clocks, 5% OCV (10% on the register files) and 35 ps of setup uncertainty, on the
-placed database with estimated parasitics. Area is cells, taps and macros (the tiles at
-the top). Overflow and DRC come with global and detailed routing, which no run has
-reached yet.
+Every run that decided something, in order. Slack is at the slow corner with 5% OCV
+(10% on the register files) and 35 ps of setup uncertainty. At placement it is taken
+with ideal clocks and parasitics estimated from placement, after the clock tree with
+the built tree, and at global route with parasitics from the global route. Area is
+cells, taps and macros (the tiles at the top). Overflow is the global router's total
+on every layer. DRC comes with detailed routing, which no run has reached yet.
 
 ===  =====================================  ===========  ======  ======  =======  ========  =====  ========  ======  =========================
 Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps  Overflow  DRC    Area um2  Cells   Record
