@@ -42,6 +42,19 @@ set above [[$tech findRoutingLayer [expr {[[$tech findLayer $top_layer] getRouti
 set_routing_layers -signal M2-$above -clock M4-$above
 set_global_routing_layer_adjustment $above 1.0
 
+# Clock tree rules
+# The tree builder gives its root nets a non-default rule (double spacing). With it, repair
+# on routed parasitics stopped in the router's incremental mode (GRT-0183, heap underflow
+# in 3D maze routing) on the row tile. The clock nets route on the default rule.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "clock nets taken off their non-default rule: $ndr_nets"
+
 global_route -congestion_iterations 100 -congestion_report_file $reports/7_grt_congestion.rpt -verbose
 
 # Timing on routed parasitics
@@ -50,35 +63,46 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Electrical repair
-# With routed parasitics repair_design routes its new nets incrementally, and on the row
-# tile that stopped on one of them (GRT-0183, heap underflow in 3D maze routing). It works
-# on placement estimates here, and the design is routed again whole after it.
+# On routed parasitics repair_design stopped in the router's incremental mode on a net of its
+# own (GRT-0183, heap underflow in 3D maze routing), with the clock rules removed as well. It
+# runs on placement estimates here, with margins for the routed wires: the row tile's
+# bank-select nets (fanout 63) passed on estimates and read 860 ps of slew on routed
+# parasitics, against a limit of 320 ps. Its nets are routed once the cells are legal.
+global_route -start_incremental
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 40 -cap_margin 20
 detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $reports/7_grt_congestion_design.rpt
-
-# Setup and hold repair
-# Hold keeps the 8 ps of the clock tree stage, with the HB delay cells free.
+global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_design.rpt
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+
+# Setup and hold repair on routed parasitics
+# Each repair routes the nets that it changes, and the nets of cells that legalisation moves
+# are routed again incrementally. A second full route of the row tile instead left nets that
+# reached none of their pins and read 170 ps worse than the first route of the same
+# netlist. Hold keeps the 8 ps of the clock tree stage, with the HB delay cells free.
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_passes 8
 unset_dont_use {HB*_ASAP7_75t_*}
 repair_timing -hold -hold_margin 8
+global_route -start_incremental
 detailed_placement
-optimize_mirroring
 check_placement
-global_route -congestion_iterations 100 -congestion_report_file $reports/7_grt_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_timing.rpt
 
 global_connect
 write_stage $build/7_grt.odb
 
 # Reports
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    -fields {fanout cap slew} -digits 1 > $reports/7_grt_setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-    -fields {fanout cap slew} -digits 1 > $reports/7_grt_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_grt_drv.rpt
+foreach {name delay} {setup max hold min} {
+    sta::redirect_file_begin $reports/7_grt_$name.rpt
+    report_checks -path_delay $delay -group_path_count 20 -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 1
+    sta::redirect_file_end
+}
+sta::redirect_file_begin $reports/7_grt_drv.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -22,6 +22,11 @@ file mkdir $build/views
 write_timing_model -library_name ${level}_$tag $build/views/${level}_$tag.lib.tmp
 file rename -force $build/views/${level}_$tag.lib.tmp $build/views/${level}_$tag.lib
 
+# Mean clock arrival at the registers, in ps from the clock pin, for the top's tree
+set file [open $build/views/${level}_$tag.clock w]
+puts $file [format %.1f [mean_clock_arrival clk]]
+close $file
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
 }
