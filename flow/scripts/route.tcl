@@ -9,7 +9,7 @@ set reports $build/reports
 file mkdir $reports
 
 # ASAP7 has no antenna rules, so no repair follows.
-detailed_route -output_drc $reports/8_route_drc.rpt \
-    -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $reports/8_route_drc.rpt -verbose 1
 
 write_stage $build/8_route.odb
