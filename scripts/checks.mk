@@ -35,6 +35,9 @@ checks:
 		if [ $$level = chervil_xb ]; then \
 			check channels $(call checks_openroad,$$level,scripts/check_channels.tcl); \
 			for corner in slow fast; do \
+				check top_clock_$$corner $(call checks_openroad,$$level,scripts/check_top_clock.tcl,FLOW_CORNERS=$$corner FLOW_ODB=$(abspath $(FLOW_BUILD))/$$level/9_final.odb); \
+			done; \
+			for corner in slow fast; do \
 				check flat_$$corner $(call checks_flat,$(abspath $(CHECKS_SIGNOFF)),$$corner,$(CHECKS_BUILD)/flat); \
 			done; \
 		else \

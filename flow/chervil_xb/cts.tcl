@@ -1,0 +1,551 @@
+# Top clock tree: trunks to the register regions and the tile pins, balanced to the tiles' insertion
+
+source $::env(FLOW_ROOT)/flow/scripts/load.tcl
+
+read_stage $build/5_place.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_wire_rc -clock -layer M5
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# Tile insertion delays
+# Each tile's view folds the mean clock arrival at its registers into its arcs, so a tile's
+# clk pin must see the edge that much ahead of the top's registers.
+foreach master {xb_row_tile xb_col_tile} {
+    foreach {corner tag} {slow SS fast FF} {
+        set file [open $tile_views/$master/views/${master}_$tag.clock]
+        set insertion($master,$corner) [string trim [read $file]]
+        close $file
+    }
+}
+
+# Clock gates beside their registers
+# The placer put each egress port's clock gates by their enables, up to 150 um from the
+# registers that they clock, and some ports' registers lie in two places. Each gate is moved
+# to the middle of its registers, and every other region that holds some of them gets a
+# copy of the gate in the middle of those. Every gate is then a sink of the region it clocks.
+set region_size 60.0
+proc region_of {iterm} {
+    global region_size
+    lassign [$iterm getAvgXY] found x y
+    return [format "region_%d_%d" [expr {int([um $x] / $region_size)}] [expr {int([um $y] / $region_size)}]]
+}
+
+# The sink nearest the centre of a group of sinks
+proc central_sink {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $iterms]}]
+    set centre_y [expr {$sum_y / [llength $iterms]}]
+    set best_distance inf
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance < $best_distance} {
+            set best [list $x $y]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set gates {}
+foreach iterm [$clock_net getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+    }
+}
+set gated_nets {}
+set gate_copies 0
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set parts [dict create]
+    foreach load [$gated getITerms] {
+        if {[$load isInputSignal]} {
+            dict lappend parts [region_of $load] $load
+        }
+    }
+    set first 1
+    dict for {region loads} $parts {
+        if {$first} {
+            set inst $gate
+            set first 0
+        } else {
+            set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$gate_copies]
+            foreach pin {ENA SE} {
+                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$inst findITerm CLK] connect $clock_net
+            set net [odb::dbNet_create $block [$gated getName]_copy$gate_copies]
+            $net setSigType CLOCK
+            [$inst findITerm GCLK] connect $net
+            foreach load $loads {
+                $load disconnect
+                $load connect $net
+            }
+            incr gate_copies
+        }
+        $inst setLocation {*}[central_sink $loads]
+        $inst setPlacementStatus PLACED
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+puts "cts: [llength $gates] clock gates, $gate_copies copies"
+detailed_placement
+
+# Sinks by region
+# The top's registers stand in strips along the west and south edges and in the channel
+# between the two halves, and the tree builder gave them a 700 ps tree with 530 ps of
+# skew. The sinks are therefore taken off the clock net in squares of region_size and each
+# square gets a tap of its own. The clock gates of a square get a second tap, because their
+# registers see the edge a gate and a tree later than the others.
+set tiles {}
+set regions [dict create]
+set region_gates [dict create]
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend tiles $inst
+        continue
+    }
+    set region [region_of $iterm]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        append region _gated
+        dict lappend region_gates $region $inst
+    }
+    dict lappend regions $region $iterm
+}
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+}
+
+# Registers behind each group and each clock gate, by timer name, for the means
+set group_of [dict create]
+set gate_of [dict create]
+dict for {region iterms} $regions {
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        dict set group_of [string map {\\ ""} [$inst getName]] $region
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set gated [[$inst findITerm GCLK] getNet]
+            foreach load [$gated getITerms] {
+                set name [string map {\\ ""} [[$load getInst] getName]]
+                dict set group_of $name $region
+                dict set gate_of $name [$inst getName]
+            }
+        }
+    }
+}
+
+# Trunk cells
+# Every trunk cell is a buffer with a net of its own, placed by hand and legalised later.
+set trunk_cells 0
+proc add_cell {master input x y {prefix trunk}} {
+    global db block dbu trunk_cells
+    set inst [odb::dbInst_create $block [$db findMaster $master] clkbuf_${prefix}_$trunk_cells]
+    set net [odb::dbNet_create $block clknet_${prefix}_$trunk_cells]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr trunk_cells
+    return $inst
+}
+
+proc output_net {inst} {
+    return [[$inst findITerm Y] getNet]
+}
+
+set tile_boxes {}
+foreach tile $tiles {
+    set box [$tile getBBox]
+    lappend tile_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+proc on_tile {x y} {
+    global tile_boxes tile_halo
+    set keep [expr {$tile_halo + 1.0}]
+    foreach box $tile_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $keep && $x < $x1 + $keep && $y > $y0 - $keep && $y < $y1 + $keep} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Buffers along a path of corner points, at most trunk_step apart and never on a tile.
+# Returns every buffer placed, the first one fed from input. With M5 wires a BUFx12 stage
+# of about 120 um is the fastest per um, some 0.6 ps/um at the slow corner.
+set trunk_step 120.0
+proc buffer_path {input points} {
+    global trunk_step
+    set placed {}
+    set net $input
+    set since $trunk_step
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        for {set along 0.0} {$along < $length} {set along [expr {$along + 1.0}]} {
+            set x [expr {$x0 + ($x1 - $x0) * $along / $length}]
+            set y [expr {$y0 + ($y1 - $y0) * $along / $length}]
+            if {$since >= $trunk_step && ![on_tile $x $y]} {
+                set inst [add_cell BUFx12_ASAP7_75t_L $net $x $y]
+                lappend placed [list $inst $x $y]
+                set net [output_net $inst]
+                set since 0.0
+            }
+            set since [expr {$since + 1.0}]
+        }
+    }
+    return $placed
+}
+
+# Trunks
+# Both trunks start at the clk pin on the north edge of the west arm and run down the west
+# strip. The registers' trunk runs without taps to the midpoint of the L that the west and
+# south strips form. From there one arm goes north along the west strip and one goes south
+# and then east along the south strip, so that no region is more than half the L from the
+# midpoint.
+set core [$block getCoreArea]
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [um [$port_box xMin]]
+set port_y [expr {[um [$port_box yMin]] - 4.0}]
+set west_x [expr {[um [$core xMin]] + 5.0}]
+set south_y [expr {[um [$core yMin]] + 5.0}]
+set east_x [expr {[um [$core xMax]] - 5.0}]
+
+set middle_y [expr {$port_y - (($port_y - $south_y) + ($east_x - $west_x)) / 2.0}]
+set feeder [buffer_path $clock_net [list [list $port_x $port_y] [list $west_x $port_y] [list $west_x $middle_y]]]
+set middle_net [output_net [lindex $feeder end 0]]
+set register_trunk [concat \
+    [buffer_path $middle_net [list [list $west_x $middle_y] [list $west_x $port_y]]] \
+    [buffer_path $middle_net [list [list $west_x $middle_y] [list $west_x $south_y] [list $east_x $south_y]]]]
+set register_root [lindex $feeder 0 0]
+
+# Each tile is clocked from a buffer just outside its clk pin. Tile-to-tile paths keep only
+# 30 ps for skew and OCV on the top's tree, so the tiles share as much of their clock path
+# as they can: their trunk ends on the west strip at the height from which the farthest of
+# these buffers is nearest, and every tile branches from there.
+set tile_ends [dict create]
+foreach tile $tiles {
+    lassign [[$tile findITerm clk] getAvgXY] found pin_x pin_y
+    set pin_x [um $pin_x]
+    set pin_y [um $pin_y]
+    lassign [lindex $tile_boxes [lsearch $tiles $tile]] x0 y0 x1 y1
+    set away [expr {$tile_halo + 3.0}]
+    if {$pin_x <= $x0 + 0.5} {
+        set pin_x [expr {$pin_x - $away}]
+    } elseif {$pin_x >= $x1 - 0.5} {
+        set pin_x [expr {$pin_x + $away}]
+    } elseif {$pin_y >= $y1 - 0.5} {
+        set pin_y [expr {$pin_y + $away}]
+    } else {
+        set pin_y [expr {$pin_y - $away}]
+    }
+    dict set tile_ends $tile [list $pin_x $pin_y]
+}
+set split_y $port_y
+set split_reach inf
+for {set y $south_y} {$y < $port_y} {set y [expr {$y + 1.0}]} {
+    set reach 0.0
+    dict for {tile end} $tile_ends {
+        lassign $end x end_y
+        set reach [expr {max($reach, abs($end_y - $y) + abs($x - $west_x))}]
+    }
+    if {$reach < $split_reach} {
+        set split_y $y
+        set split_reach $reach
+    }
+}
+set tile_trunk [buffer_path $clock_net [list [list $port_x $port_y] [list $west_x $port_y] [list $west_x $split_y]]]
+set tile_root [lindex $tile_trunk 0 0]
+set tile_split [list [lindex $tile_trunk end]]
+puts [format "cts: tiles branch at %.1f um on the west strip, the farthest tile %.1f um away" $split_y $split_reach]
+
+# Branches
+# Each group gets a branch from the nearest buffer of its trunk, up or down first and then
+# across, to a buffer just outside a tile's clk pin or to a region's tap at the sink nearest
+# the region's centre. The delay cells that balance a group go in front of its branch's
+# first buffer.
+proc branch {trunk target_x target_y} {
+    set best ""
+    set best_distance inf
+    foreach stage $trunk {
+        lassign $stage inst x y
+        set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+        if {$distance < $best_distance} {
+            set best $stage
+            set best_distance $distance
+        }
+    }
+    lassign $best inst x y
+    set placed [buffer_path [output_net $inst] [list [list $x $y] [list $x $target_y] [list $target_x $target_y]]]
+    set last [add_cell BUFx12_ASAP7_75t_L [output_net [lindex $placed end 0]] $target_x $target_y]
+    return [list [lindex $placed 0 0] $last]
+}
+
+set heads [dict create]
+dict for {tile end} $tile_ends {
+    lassign [branch $tile_split {*}$end] head last
+    [$tile findITerm clk] connect [output_net $last]
+    dict set heads [$tile getName] $head
+}
+
+set tap_nets {}
+dict for {region iterms} $regions {
+    lassign [central_sink $iterms] tap_x tap_y
+    lassign [branch $register_trunk [um $tap_x] [um $tap_y]] head tap
+    foreach iterm $iterms {
+        $iterm connect [output_net $tap]
+    }
+    lappend tap_nets [[output_net $tap] getName]
+    dict set heads $region $head
+}
+set trunk_buffers $trunk_cells
+puts "cts: [dict size $regions] register regions, [llength $tiles] tiles, $trunk_buffers trunk and branch buffers"
+
+# Local trees
+# The tree builder builds below the taps, behind the clock gates and on reg_clk. Gated nets
+# are named because with -clk_nets a net behind a clock gate gets no tree unless listed.
+detailed_placement
+clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets reg_clk] " "] \
+    -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable
+set_propagated_clock [all_clocks]
+
+# Group means
+# A region's mean is taken over every register behind its tap, a tile's is its pin arrival
+# plus its own insertion delay.
+proc arrival {pin_name corner} {
+    set pin [get_pins $pin_name]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+proc measure {} {
+    global tiles insertion group_of gate_of mean spread
+    estimate_parasitics -placement
+    array unset mean
+    array unset spread
+    set sums [dict create]
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    dict for {pin corners} [dict get $latencies clk] {
+        set name [sta::get_full_name [$pin instance]]
+        set group [expr {[dict exists $group_of $name] ? [dict get $group_of $name] : "other"}]
+        dict for {corner time} $corners {
+            dict lappend sums $group,$corner [sta::time_sta_ui $time]
+            dict lappend sums top,$corner [sta::time_sta_ui $time]
+            if {[dict exists $gate_of $name]} {
+                dict lappend sums [dict get $gate_of $name],$corner [sta::time_sta_ui $time]
+            }
+        }
+    }
+    dict for {key times} $sums {
+        set mean($key) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set spread($key) [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    }
+    foreach tile $tiles {
+        set name [$tile getName]
+        foreach corner {slow fast} {
+            set mean($name,$corner) [expr {[arrival $name/clk $corner] + $insertion([[$tile getMaster] getName],$corner)}]
+        }
+    }
+}
+
+proc report_balance {title} {
+    global heads mean spread
+    puts "cts: $title"
+    foreach corner {slow fast} {
+        puts [format "  %-4s top registers' mean %6.1f ps, spread %5.1f ps" $corner $mean(top,$corner) $spread(top,$corner)]
+        foreach group [lsort [dict keys $heads]] {
+            set line [format "  %-4s %-14s %6.1f ps, %+6.1f ps from the top" $corner $group \
+                $mean($group,$corner) [expr {$mean($group,$corner) - $mean(top,$corner)}]]
+            if {[info exists spread($group,$corner)]} {
+                append line [format ", spread %5.1f ps" $spread($group,$corner)]
+            }
+            puts $line
+        }
+    }
+}
+
+# Balance
+# Every group is brought to the latest group's mean at the slow corner, the registers first
+# at their trunk's root and then each branch at its head. Delay cells are SLVT BUFx12, whose
+# delay gains about as much from the fast corner as the trunks' buffers and wires do, so
+# the groups stay close at the fast corner too. Each round counts cells from the delay per
+# cell of the round before.
+
+# Delay cells go in front of a branch's first buffer, which keeps driving the branch, or
+# in front of a clock gate.
+proc add_delay {input master count} {
+    lassign [[$input getInst] getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+        set cell [add_cell $master [$input getNet] [um $x] [um $y] delay]
+        $input disconnect
+        $input connect [output_net $cell]
+    }
+}
+
+set delay_master BUFx12_ASAP7_75t_SL
+set delay_cell(tile) 20.0
+set delay_cell(region) 20.0
+set delay_cells 0
+detailed_placement
+measure
+
+# Clock gates of a square
+# A square's gates clock from one to seventy registers each, so their own trees differ in
+# depth. Each gate is first brought to the latest gate of its square.
+for {set round 1} {$round <= 2} {incr round} {
+    set added 0
+    dict for {region gates} $region_gates {
+        set latest [tcl::mathfunc::max {*}[lmap gate $gates {set mean([$gate getName],slow)}]]
+        foreach gate $gates {
+            set count [expr {int(round(($latest - $mean([$gate getName],slow)) / $delay_cell(region)))}]
+            if {$count > 0} {
+                add_delay [$gate findITerm CLK] $delay_master $count
+                incr added $count
+            }
+        }
+    }
+    incr delay_cells $added
+    puts "cts: clock gates, round $round, $added delay cells"
+    if {!$added} {
+        break
+    }
+    detailed_placement
+    measure
+}
+report_balance "before balancing"
+
+set target -inf
+set latest_region -inf
+dict for {group head} $heads {
+    set target [expr {max($target, $mean($group,slow))}]
+    if {[string match region_* $group]} {
+        set latest_region [expr {max($latest_region, $mean($group,slow))}]
+    }
+}
+set root_count [expr {max(0, int(round(($target - $latest_region) / $delay_cell(region))))}]
+add_delay [$register_root findITerm A] $delay_master $root_count
+incr delay_cells $root_count
+puts [format "cts: target %.1f ps, %d delay cells at the registers' root" $target $root_count]
+
+# Regions first, with three quarters of the estimate in the first round, because a region
+# that comes out late cannot be made earlier. The tiles then follow the registers' mean as
+# it stands, and what all of them lack goes in front of their trunk.
+foreach {round kind share} {1 region 0.75 2 region 1.0 3 region 1.0 4 tile 1.0 5 tile 1.0} {
+    set shorts [dict create]
+    dict for {group head} $heads {
+        if {[string match region_* $group] != ($kind eq "region")} {
+            continue
+        }
+        if {$kind eq "region"} {
+            dict set shorts $group [expr {$target - $mean($group,slow) - $root_count * $delay_cell(region)}]
+        } else {
+            dict set shorts $group [expr {$mean(top,slow) - $mean($group,slow)}]
+        }
+    }
+    if {$kind eq "tile"} {
+        set root_count [expr {max(0, int([tcl::mathfunc::min {*}[dict values $shorts]] / $delay_cell(tile)))}]
+        add_delay [$tile_root findITerm A] $delay_master $root_count
+        incr delay_cells $root_count
+    }
+    set counts [dict create]
+    dict for {group short} $shorts {
+        if {$kind eq "tile"} {
+            set short [expr {$short - $root_count * $delay_cell(tile)}]
+        }
+        set count [expr {max(0, int(round($share * $short / $delay_cell($kind))))}]
+        if {$count} {
+            add_delay [[dict get $heads $group] findITerm A] $delay_master $count
+            incr delay_cells $count
+        }
+        if {$count || $root_count} {
+            dict set counts $group [list [expr {$count + $root_count}] $mean($group,slow)]
+        }
+    }
+    set root_count 0
+    puts "cts: round $round, [dict size $counts] branches delayed, $delay_cells delay cells in all"
+    if {![dict size $counts]} {
+        continue
+    }
+    detailed_placement
+    measure
+    report_balance "round $round"
+
+    set steps {}
+    dict for {group entry} $counts {
+        lassign $entry count before
+        lappend steps [expr {($mean($group,slow) - $before) / $count}]
+    }
+    set delay_cell($kind) [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+    puts [format "cts: %.1f ps a %s delay cell at the slow corner" $delay_cell($kind) $kind]
+}
+report_balance "balanced"
+puts "cts: $trunk_buffers trunk and branch buffers, $delay_cells delay cells"
+
+# Port budgets from the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Setup repair
+# Gate cloning is left out, because it copied clock gates and a trunk buffer to meet the
+# gates' enable checks.
+repair_timing -setup -setup_margin 0 -repair_tns 50 -max_passes 8 -skip_gate_cloning
+detailed_placement
+
+# Hold repair
+# Hold is kept 8 ps above zero, as in the tiles. The kit's HB delay cells are freed for it.
+estimate_parasitics -placement
+unset_dont_use {HB*_ASAP7_75t_*}
+repair_timing -hold -hold_margin 8
+detailed_placement
+optimize_mirroring
+check_placement
+
+global_connect
+write_stage $build/6_cts.odb
+
+# Reports
+estimate_parasitics -placement
+measure
+report_balance "after repair"
+set reports $build/reports
+file mkdir $reports
+report_cts -out_file $reports/6_cts.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $reports/6_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $reports/6_cts_hold.rpt
+report_clock_skew -digits 1
+foreach corner {slow fast} {
+    report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 1
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
