@@ -655,7 +655,7 @@ Edge                              Pins    Layers
 top, west (``ing_``, ``crd_``)    1392    M4 and M6, 404 um
 top, south (``egr_``)             1088    M5 and M7, under the column tile
 top, north of the west arm (csr)  79      M5 and M7
-row tile, south, to the column    484     M3 and M5
+row tile, south, to the column    484     M5
 column tile, west, tiles 0 to 2   1452    M4 and M6, 50 um
 column tile, north, tile 3        484     M3 and M5
 ================================  ======  ==========================================

@@ -42,4 +42,8 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 23   column tile, flat match pickers        place        -103.6  -37.0   +14.7                     7,449     62,190  14_col_tile_pause_flags
 22   row tile, global route and repair      grt          -343.9  -9.73   +4.0     0                10,330            15_row_tile_route
 21   column tile, global route and repair   grt          -656.1  -345.2  +3.7     0                                  16_col_tile_route
+24   row tile, incremental repair routes    grt          -118.5  -4.87   +8.0     0                10,338            17_tile_routes
+25   row tile, strip 6.48 um at 40%         place        -68.0   -0.44   -1.5                                        17_tile_routes
+25   row tile, clock tree                   cts          -42.7   -0.64   +5.9                                        17_tile_routes
+25   row tile, global route and repair      grt          -73.1   -0.94   +8.0     0                                  17_tile_routes
 ===  =====================================  ===========  ======  ======  =======  ========  =====  ========  ======  =========================

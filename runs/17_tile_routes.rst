@@ -1,0 +1,96 @@
+Tiles: repair at global route, detailed route and views
+=======================================================
+
+Run 24 takes the row tile of run 22 (payload banks on the routing strip, clock tree at
+-42.8 ps) from its tree to the tile's views. Command: ``make flow-xb_row_tile-views
+FLOW_BUILD=build/flow FLOW_THREADS=4 FLOW_ROUTE_THREADS=8``.
+
+Repair at global route
+----------------------
+
+Run 22 had repaired on routed parasitics, routed the whole tile again and read
+-343.9 ps. Its log shows why: the second full route of a netlist that ``repair_design``
+had not changed already read -344.6 ps, against -175.8 ps after the first, and the
+timer warned of nets whose routes reached none of their pins::
+
+    [WARNING EST-0026] Missing route to pin _88435_/A in net _00000_.
+
+The stage now routes once and lets every later change route incrementally
+(``global_route -start_incremental`` and ``-end_incremental`` around legalisation).
+Two trials found the rest:
+
+* ``repair_design`` on routed parasitics stopped again with GRT-0183, on a net that it
+  had just made, although the tree's non-default rules had been taken off the clock
+  nets (the closing notes name those rules as one cause of that error).
+* Without ``repair_design``, setup repair reached -92.6 ps, and hold repair, legalisation,
+  mirroring and the incremental route brought the tile back to -189.7 ps. The worst
+  path ran through a bank-select net (fanout 63), after which a mux with 2.7 fF of load
+  took 223 ps, so the slew at its input was far over the limit. On placement estimates
+  that net had passed ``repair_design``.
+
+``repair_design`` now runs on placement estimates inside the incremental window, with
+40% slew and 20% capacitance margin, and mirroring is left to the clock tree stage.
+Run 24's log::
+
+    worst slack max -175.8          (first route)
+    [INFO RSZ-0038] Inserted 58 buffers in 28 nets.
+    worst slack max -169.6          (after repair_design and its routes)
+    final |  18 | 452 |  20 |  1 |  2 | +0.1% | -125.819 | ...
+    [INFO RSZ-0032] Inserted 41 hold buffers.
+    worst slack max -118.5
+    tns max -4871.4
+    worst slack min 8.0
+    Design area 10338 um^2 54% utilization.
+
+Global route ends with no overflow (M2 59.7%, M3 50.4%, M4 29.0%, M5 19.6% of
+resources used). Nine pins stay over the 320 ps slew limit, by up to 100 ps (a port
+buffer of the read bus and eight placement buffers).
+
+=======================================  ==========  ========  =======  ========  =====
+Row tile, global route                   WNS ps      TNS ns    Hold ps  Overflow  DRV
+=======================================  ==========  ========  =======  ========  =====
+run 22, repair and second full route     -343.9      -9.73     +4.0     0         66
+trial, no ``repair_design``              -189.7      -3.43     +8.0     0
+run 24                                   -118.5      -4.87     +8.0     0         9
+=======================================  ==========  ========  =======  ========  =====
+
+The worst paths are still the read bus. The bank-select flop of each row drives 63
+bank-select muxes through one buffer, and the muxes stand up to 33 um from their pins,
+west of the strip under the banks (run 22's record).
+
+Partial blockage on the strip
+-----------------------------
+
+The register files' read-data pins sit in the bottom 9 um of each bank's west edge, right
+above the strip. The strip's soft blockage had a maximum density of 0, which global
+placement treats as a hard blockage, so run 22 left no room for the read-bus muxes near
+their pins: they stood 46 to 58 um from them on average in rows 1 to 3, and up to
+113 um. Run 25 makes the strip 6.48 um high (16 cell rows below the banks' halo, against
+8) with a maximum density of 40%, and puts each row's read bus first in its group of
+south pins, so that it lands beside the first bank's pin channel. The legaliser still
+puts the port buffers under their pins. Command: ``make flow-xb_row_tile-grt
+FLOW_THREADS=4 FLOW_ROUTE_THREADS=4`` in a separate build.
+
+==========================  ===================  ===================
+Row tile                    run 22 / 24          run 25
+==========================  ===================  ===================
+place WNS / TNS / hold      -56.5 / -2.62 / -1.1  -68.0 / -0.44 / -1.5
+place util, SLVT            52%, 19.3%           52.5%, 18.9%
+clock tree WNS / TNS        -42.8 / -1.22        -42.7 / -0.64
+first route WNS / TNS       -175.8 / -33.3       -85.4 / -16.3
+first route hold            -11.5                -25.2
+after repair WNS / TNS      -118.5 / -4.87       -73.1 / -0.94
+after repair hold           +8.0                 +8.0
+overflow                    0                    0
+muxes to pins, mean um      19 / 46 / 58 / 56    16 / 16 / 18 / 17
+==========================  ===================  ===================
+
+The figures after repair come from the stage as committed. The same floorplan read
+-58.7 ps (TNS -0.90 ns) with the trial stage that left out ``repair_design`` and kept
+mirroring, so the two stages are within a few tens of ps of each other here. With that
+trial the read bus was no longer the tile's worst path (-20.8 ps after repair), and the
+worst paths were the request outputs, for example ``req_start[16]`` of row 1 at
+-58.7 ps, whose flop stands in the queue logic above the banks, 40 to 65 um on average
+from the pins and up to 138 um. A trial with the south pins on M3 and M5 (the pin table
+of the specification) let the pin placer put each row's group on one layer and move
+rows 0 and 3 east, and was stopped at placement at -61.2 ps. The pins stay on M5.
