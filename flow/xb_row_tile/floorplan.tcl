@@ -49,13 +49,18 @@ foreach inst [$block getInsts] {
     place_macro -macro_name $name -orientation R0 -location [list $x $y]
 }
 
-# The routing strip keeps logic out by a soft blockage. The port buffers of the pins under
-# the banks still have to stand there, and a hard blockage left them no legal site.
+# The strip under the banks carries the south pins' wires sideways to the channels, and it
+# also holds the read-bus muxes and the port buffers of those pins. A full blockage pushed
+# the muxes some 33 um away from their pins. The partial blockage keeps the placer's density
+# there low, so that the muxes settle beside their pins and the rest of the logic stays
+# above the banks. At 6.48 um the strip keeps 16 rows below the banks' halo. The blockage is
+# soft, so that the legaliser can still put the port buffers under their pins.
 set dbu [$block getDbUnitsPerMicron]
 set strip_left [expr {$core_right - 4 * $payload_pitch}]
 set strip [odb::dbBlockage_create $block [expr {round($strip_left * $dbu)}] [expr {round($core_margin * $dbu)}] \
     [expr {round($core_right * $dbu)}] [expr {round(($core_margin + $payload_strip) * $dbu)}]]
 $strip setSoft
+$strip setMaxDensity $payload_strip_density
 
 # Taps, with rows cut around the register files
 tapcell -distance 25 \
@@ -64,9 +69,11 @@ tapcell -distance 25 \
 
 # Pins
 # West edge: ingress, shift and credit pins row by row from the north. South edge, east
-# part: requests, grants and read buses, row by row from the west, each row's pins right
+# part: read buses, grants and requests, row by row from the west, each row's pins right
 # under its own payload banks, because the read bus has only 110 ps after the banks'
-# clock-to-output.
+# clock-to-output. Each row's group is packed from the west end of its span, and the read
+# bus comes first, so that it lands beside the first bank's pin channel, where its muxes
+# stand.
 set west_span [expr {($core_top - $core_margin) / 4.0}]
 set south_start [expr {$core_right - 4 * $payload_pitch}]
 set south_span $payload_pitch
@@ -82,8 +89,8 @@ for {set row 0} {$row < 4} {incr row} {
         -region left:[expr {$top - $west_span + 0.5}]-[expr {$top - 0.5}]
 
     set south_pins {}
-    foreach {port width} {gnt_valid 1 gnt_col 4 end_next 1 req_start 16 req_single 16 req_behind 16
-                          rd_valid 1 rd_start 1 rd_end 1 rd_data 64} {
+    foreach {port width} {rd_valid 1 rd_start 1 rd_end 1 rd_data 64
+                          gnt_valid 1 gnt_col 4 end_next 1 req_start 16 req_single 16 req_behind 16} {
         for {set bit [expr {$row * $width}]} {$bit < ($row + 1) * $width} {incr bit} {
             lappend south_pins "$port\[$bit\]"
         }

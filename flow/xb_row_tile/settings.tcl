@@ -13,7 +13,8 @@ set die_height 157.14
 set core_margin 1.08
 set macro_halo 2.0
 set macro_channel 4.0
-set payload_strip 4.32
+set payload_strip 6.48
+set payload_strip_density 40
 set target_utilisation 52
 
 # Placement and scan
