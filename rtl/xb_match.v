@@ -1,9 +1,9 @@
 // One-iteration request-grant-accept match of 16 rows and 16 columns.
 // Each cycle a held column either continues on its row, is paused, or resumes on its row
-// ahead of any new match; the free columns and free rows then run one round of round-robin
-// grant and accept. The outcome loads the grant register of each row, which names the queue
-// the row reads in the next cycle. A column that keeps passing over a row held elsewhere
-// counts those matches and at STARVE_LIMIT grants only that row.
+// ahead of any new match, and the free columns and free rows then run one round of
+// round-robin grant and accept. The outcome loads the grant register of each row, which names
+// the queue the row reads in the next cycle. A column that keeps passing over a row held
+// elsewhere counts those matches and at STARVE_LIMIT grants only that row.
 module xb_match #(
   parameter STARVE_LIMIT = 15
 ) (
@@ -52,60 +52,65 @@ module xb_match #(
     end
   endfunction
 
-  // The grant-accept loop leaves through as few flops as possible. A column only records
-  // that it won a match (won, won_row, won_first, won_same), and its held state is merged
-  // from those flops at the start of the next cycle. The same holds for the accept
-  // pointers, whose new value is the grant register itself. Pointers hold the last index
+  // The grant-accept loop leaves through as few flops as possible. A column records what it
+  // won (won_row, won_first, won_same), and its held state is merged from those flops at the
+  // start of the next cycle. Whether it won at all is not registered. It is read back from
+  // the issue map (issued and not kept), so that no flop waits for an OR over the 16 accept
+  // picks. In the same way a row's accept pointer moves when the row was free and is now
+  // granted, and its new value is the grant register itself. Pointers hold the last index
   // accepted, so the next search starts one above it, and the reset value 15 starts it at 0.
   reg [15:0]  held;
   reg [63:0]  held_row;
   reg [15:0]  kept;
   reg [15:0]  continued;
   reg [16*STARVE_WIDTH-1:0] starve_base;
-  reg [15:0]  won;
   reg [63:0]  won_row;
   reg [15:0]  won_first;
   reg [15:0]  won_same;
-  reg [15:0]  row_won;
+  reg [15:0]  row_free_before;
   reg [63:0]  accept_base;
+
+  // The grant registers hold the inverse of the grant. The scan flop has only QN, so its
+  // output then drives the pin without an inverter, which the 150 ps output budget needs.
+  reg [15:0]  gnt_valid_n;
+  reg [63:0]  gnt_col_n;
 
   // The issue and ownership maps are also kept one-hot, so that the late inputs meet them
   // straight from flops instead of through the grant and row decoders.
   reg [255:0] issue_map;
   reg [255:0] owned_map;
 
-  // Matrices are row-major (bit r*16+c), except grant_mask and the per-column grant
-  // vectors, which are column-major (bit c*16+r).
+  // Matrices are row-major (bit r*16+c), except grant_mask, grant_map and the maps named
+  // _col or _by_col, which are column-major (bit c*16+r).
   wire [15:0]  own_valid;
   wire [15:0]  issued_before;
   wire [16*STARVE_WIDTH-1:0] starve;
   wire [63:0]  accept_last;
   wire [255:0] grant_mask;
   wire [255:0] accept_mask;
-  wire [255:0] end_map;
-  wire [255:0] busy_map;
   wire [15:0]  row_continue;
   wire [15:0]  row_free;
-  wire [255:0] resume_request;
+  wire [15:0]  row_end;
   wire [255:0] resume_map;
+  wire [255:0] resume_map_col;
   wire [255:0] continue_map;
+  wire [255:0] continue_map_col;
   wire [255:0] request;
-  wire [255:0] request_free;
   wire [15:0]  end_now;
   wire [15:0]  col_free;
   wire [15:0]  continue_col;
   wire [15:0]  resume_col;
   wire [255:0] grant_map;
   wire [255:0] accept_map;
-  wire [255:0] accept_by_col;
+  wire [255:0] issue_by_col;
+  wire [15:0]  won;
+  wire [15:0]  row_won;
   wire [15:0]  accepted_row;
-  wire [15:0]  accepted_col;
   wire [255:0] issue_next;
   wire [15:0]  pause;
   wire [15:0]  first_free;
   wire [63:0]  grant_row_index;
   wire [15:0]  grant_same;
-  wire [15:0]  grant_enable;
   wire [255:0] owned_next;
   wire [15:0]  pause_stop;
   wire [15:0]  pause_go;
@@ -124,6 +129,7 @@ module xb_match #(
       wire [STARVE_WIDTH-1:0] count;
       wire [STARVE_WIDTH-1:0] count_up;
 
+      assign won[col] = |issue_by_col[col*16 +: 16] & ~kept[col];
       assign own_valid[col] = held[col] | won[col];
       assign own_row[col*4 +: 4] = won[col] ? won_row[col*4 +: 4] : held_row[col*4 +: 4];
       assign issued[col] = kept[col] | won[col];
@@ -137,6 +143,7 @@ module xb_match #(
     end
 
     for (row = 0; row < 16; row = row + 1) begin : row_pointer
+      assign row_won[row] = ~gnt_valid_n[row] & row_free_before[row];
       assign accept_last[row*4 +: 4] = row_won[row] ? gnt_col[row*4 +: 4] : accept_base[row*4 +: 4];
       assign accept_mask[row*16 +: 16] = row_won[row] ? above(gnt_col[row*4 +: 4]) : above(accept_base[row*4 +: 4]);
     end
@@ -149,104 +156,104 @@ module xb_match #(
     end
   endgenerate
 
-  // Held columns, free rows and requests
-  // Each row is tested as a flat OR over its sixteen columns rather than through a
-  // selected column, to keep the late inputs a few gates from the arbiters.
+  // Row state
+  // A row reads for at most one column, so the late inputs only decide whether that column
+  // ends (row_end). Everything else about the row comes from flops and col_stop. The
+  // column's own end is taken from row_end too, so that end_next and req_single drive one
+  // gate each.
   generate
     for (row = 0; row < 16; row = row + 1) begin : row_state
       wire [15:0] issue_row;
+      wire [15:0] owned_row;
+      wire [15:0] parked;
+      wire [15:0] resume_request;
       wire [15:0] resume_first;
+      wire [15:0] going;
+      wire [15:0] single_select;
+      wire        next_select;
+      wire        parked_paused;
+      wire        issue_going;
 
       assign issue_row = issue_map[row*16 +: 16];
+      assign owned_row = owned_map[row*16 +: 16];
+      assign parked = owned_row & ~issue_row;
 
-      // Every term is formed for both values of col_stop, which selects last. A row is busy
-      // next cycle when a column it holds is neither paused nor ending.
-      for (col = 0; col < 16; col = col + 1) begin : pair
-        wire ends;
-        wire parked;
-        wire holds_stop;
-        wire holds_go;
-        wire goes_stop;
-        wire goes_go;
+      // Both values of col_stop are formed and it selects last.
+      assign resume_request = (col_stop & parked & ~pause_stop) | (~col_stop & parked & ~pause_go);
+      assign going = (col_stop & issue_row & ~pause_stop) | (~col_stop & issue_row & ~pause_go);
+      assign parked_paused = ~|resume_request;
+      assign issue_going = |going;
 
-        assign ends = issued_before[col] ? end_next[row] : req_single[row*16+col];
-        assign parked = owned_map[row*16+col] & ~issue_row[col];
-        assign holds_stop = owned_map[row*16+col] & ~pause_stop[col];
-        assign holds_go = owned_map[row*16+col] & ~pause_go[col];
-        assign goes_stop = issue_row[col] & ~pause_stop[col];
-        assign goes_go = issue_row[col] & ~pause_go[col];
-        assign end_map[row*16+col] = issue_row[col] & ends;
-        assign continue_map[row*16+col] = ~ends & (col_stop[col] ? goes_stop : goes_go);
-        assign resume_request[row*16+col] = parked & ~(col_stop[col] ? pause_stop[col] : pause_go[col]);
-        assign busy_map[row*16+col] = ~end_map[row*16+col] & (col_stop[col] ? holds_stop : holds_go);
-      end
+      assign next_select = |(issue_row & issued_before);
+      assign single_select = issue_row & ~issued_before;
 
-      assign row_continue[row] = |continue_map[row*16 +: 16];
-      assign row_free[row] = ~|busy_map[row*16 +: 16];
+      assign row_end[row] = (next_select & end_next[row]) | |(single_select & req_single[row*16 +: 16]);
+      assign row_free[row] = parked_paused & (~issue_going | row_end[row]);
+      assign row_continue[row] = issue_going & ~row_end[row];
+      assign continue_map[row*16 +: 16] = going & {16{~row_end[row]}};
 
       xb_rr_arbiter #(.WIDTH(16)) resume_pick (
-        .request (resume_request[row*16 +: 16]),
-        .mask    (16'h0000),
-        .grant   (resume_first)
+        .request  (resume_request),
+        .blocking (resume_request),
+        .mask     (16'h0000),
+        .grant    (resume_first)
       );
 
       assign resume_map[row*16 +: 16] = row_continue[row] ? 16'h0000 : resume_first;
 
       // A queue read in this cycle has not yet shown that read in its registered bits.
       assign request[row*16 +: 16] = (issue_row & req_behind[row*16 +: 16]) | (~issue_row & req_start[row*16 +: 16]);
-      assign request_free[row*16 +: 16] = request[row*16 +: 16] & {16{row_free[row]}};
     end
   endgenerate
 
   // Grant
+  // A starving column may grant only first[c], so any request ahead of a row holds that row
+  // back, free or not. That folds the starvation rule into the blocking bits of the pick.
   generate
     for (col = 0; col < 16; col = col + 1) begin : col_grant
-      wire [15:0] end_col;
-      wire [15:0] continue_one;
-      wire [15:0] resume_one;
+      wire [15:0] issue_col;
       wire [15:0] request_col;
-      wire [15:0] request_free_col;
+      wire [15:0] candidate;
+      wire [15:0] blocking;
       wire [15:0] first_row;
       wire [15:0] normal_row;
-      wire [15:0] issue_col;
       wire        starving;
 
       for (row = 0; row < 16; row = row + 1) begin : transpose
-        assign end_col[row] = end_map[row*16+col];
-        assign continue_one[row] = continue_map[row*16+col];
-        assign resume_one[row] = resume_map[row*16+col];
-        assign request_col[row] = request[row*16+col];
-        assign request_free_col[row] = request_free[row*16+col];
         assign issue_col[row] = issue_map[row*16+col];
+        assign request_col[row] = request[row*16+col];
         assign owned_next[row*16+col] = (owned_map[row*16+col] & ~end_now[col]) | accept_map[row*16+col];
       end
 
-      assign end_now[col] = |end_col;
+      assign end_now[col] = |(issue_col & row_end);
       assign col_free[col] = (~own_valid[col] | end_now[col]) & ~pause[col];
-      assign continue_col[col] = |continue_one;
-      assign resume_col[col] = |resume_one;
+      assign continue_col[col] = |continue_map_col[col*16 +: 16];
+      assign resume_col[col] = |resume_map_col[col*16 +: 16];
 
       assign starving = starve[col*STARVE_WIDTH +: STARVE_WIDTH] == STARVE_LIMIT;
-
-      xb_rr_arbiter #(.WIDTH(16)) first_pick (
-        .request (request_col),
-        .mask    (grant_mask[col*16 +: 16]),
-        .grant   (first_row)
-      );
+      assign candidate = request_col & row_free & {16{col_free[col]}};
+      assign blocking = request_col & (row_free | {16{starving}});
 
       xb_rr_arbiter #(.WIDTH(16)) grant_pick (
-        .request (request_free_col),
-        .mask    (grant_mask[col*16 +: 16]),
-        .grant   (normal_row)
+        .request  (candidate),
+        .blocking (blocking),
+        .mask     (grant_mask[col*16 +: 16]),
+        .grant    (normal_row)
       );
 
-      // A starving column may grant only first[c]. When that row is free it is also the
-      // first free requesting row, so the normal pick needs only an enable.
-      assign first_free[col] = |(first_row & row_free);
-      assign grant_enable[col] = col_free[col] & (~starving | first_free[col]);
-      assign grant_map[col*16 +: 16] = normal_row & {16{grant_enable[col]}};
+      assign grant_map[col*16 +: 16] = normal_row;
       assign grant_row_index[col*4 +: 4] = encode(grant_map[col*16 +: 16]);
       assign grant_same[col] = |(grant_map[col*16 +: 16] & issue_col);
+
+      // The accepted row is first[c] exactly when first[c] was free to take part.
+      xb_rr_arbiter #(.WIDTH(16)) first_pick (
+        .request  (request_col),
+        .blocking (request_col),
+        .mask     (grant_mask[col*16 +: 16]),
+        .grant    (first_row)
+      );
+
+      assign first_free[col] = |(first_row & row_free);
     end
   endgenerate
 
@@ -257,32 +264,28 @@ module xb_match #(
 
       for (col = 0; col < 16; col = col + 1) begin : transpose
         assign grant_row[col] = grant_map[col*16+row];
-        assign accept_by_col[col*16+row] = accept_map[row*16+col];
+        assign issue_by_col[col*16+row] = issue_map[row*16+col];
+        assign continue_map_col[col*16+row] = continue_map[row*16+col];
+        assign resume_map_col[col*16+row] = resume_map[row*16+col];
       end
 
-      xb_rr_arbiter #(.WIDTH(16)) accept_pick (
-        .request (grant_row),
-        .mask    (accept_mask[row*16 +: 16]),
-        .grant   (accept_map[row*16 +: 16])
+      // The accept pick sits last on the request path, so it is the flat form.
+      xb_rr_arbiter #(.WIDTH(16), .FLAT(1)) accept_pick (
+        .request  (grant_row),
+        .blocking (grant_row),
+        .mask     (accept_mask[row*16 +: 16]),
+        .grant    (accept_map[row*16 +: 16])
       );
 
       // A row that is granted always accepts one of the grants.
       assign accepted_row[row] = |grant_row;
-    end
-
-    for (col = 0; col < 16; col = col + 1) begin : col_accept
-      assign accepted_col[col] = |accept_by_col[col*16 +: 16];
     end
   endgenerate
 
   assign issue_next = continue_map | resume_map | accept_map;
 
   // Row registers
-  // The grant registers hold the inverse of the grant. The scan flop has only QN, so its
-  // output then drives the pin without an inverter, which the 150 ps output budget needs.
-  reg [15:0] gnt_valid_n;
-  reg [63:0] gnt_col_n;
-  integer    row_index;
+  integer row_index;
 
   assign gnt_valid = ~gnt_valid_n;
   assign gnt_col = ~gnt_col_n;
@@ -291,12 +294,12 @@ module xb_match #(
     if (rst) begin
       gnt_valid_n <= 16'hffff;
       gnt_col_n <= {64{1'b1}};
-      row_won <= 16'h0000;
+      row_free_before <= 16'h0000;
       accept_base <= {16{4'hf}};
       issue_map <= {256{1'b0}};
       owned_map <= {256{1'b0}};
     end else begin
-      row_won <= accepted_row;
+      row_free_before <= row_free;
       issue_map <= issue_next;
       owned_map <= owned_next;
       accept_base <= accept_last;
@@ -314,14 +317,12 @@ module xb_match #(
       kept <= 16'h0000;
       continued <= 16'h0000;
       starve_base <= {16*STARVE_WIDTH{1'b0}};
-      won <= 16'h0000;
     end else begin
       held <= own_valid & ~end_now;
       held_row <= own_row;
       kept <= continue_col | resume_col;
       continued <= continue_col;
       starve_base <= starve;
-      won <= accepted_col;
     end
   end
 

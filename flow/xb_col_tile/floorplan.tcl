@@ -19,6 +19,34 @@ source $platform/openRoad/make_tracks.tcl
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
+# Match fence
+# Left alone, the placer spreads the match over the whole width of the tile, each column's
+# logic next to its output buffer, and the request paths cross the tile several times. The
+# fence holds every cell outside the column buffers beside the request and grant pins. It is
+# made of bands of rows with free rows between them, because the buffers that placement and
+# repair add join no group and must find a place close to the match. It also stops a few um
+# short of the west and north edges, which keeps room for the port buffers of its pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+lassign $match_fence fence_left fence_bottom fence_right fence_top
+set region [odb::dbRegion_create $block match]
+$region setRegionType EXCLUSIVE
+set band_bottom [expr {round($fence_bottom * $dbu)}]
+while {$band_bottom + $match_fence_rows * $row_height <= round($fence_top * $dbu)} {
+    set band_top [expr {$band_bottom + $match_fence_rows * $row_height}]
+    odb::dbBox_create $region [expr {round($fence_left * $dbu)}] $band_bottom \
+        [expr {round($fence_right * $dbu)}] $band_top
+    set band_bottom [expr {$band_top + $match_fence_gap * $row_height}]
+}
+set match_group [odb::dbGroup_create $region match]
+foreach inst [$block getInsts] {
+    if {![string match *u_buffer* [$inst getName]] && ![$inst isFixed]} {
+        $match_group addInst $inst
+    }
+}
+puts "match fence: [llength [$match_group getInsts]] cells"
+
 proc row_pins {row ports} {
     set pins {}
     foreach {port width} $ports {
@@ -44,9 +72,10 @@ for {set row 0} {$row < 12} {incr row} {
         -region left:[expr {$top - $match_span + 0.1}]-[expr {$top - 0.1}]
 }
 
-set read_span [expr {($match_bottom - $core_margin) / 12.0}]
+set read_top [expr {min($match_bottom, $fence_bottom)}]
+set read_span [expr {($read_top - $core_margin) / 12.0}]
 for {set row 0} {$row < 12} {incr row} {
-    set top [expr {$match_bottom - $row * $read_span}]
+    set top [expr {$read_top - $row * $read_span}]
     set_io_pin_constraint -pin_names [row_pins $row $read_ports] \
         -region left:[expr {$top - $read_span + 0.2}]-[expr {$top - 0.2}]
 }
@@ -59,9 +88,10 @@ for {set row 12} {$row < 16} {incr row} {
         -region top:[expr {$left + 0.1}]-[expr {$left + $north_match_span - 0.1}]
 }
 
-set north_read_span [expr {($core_right - $north_match_right) / 4.0}]
+set north_read_left [expr {max($north_match_right, $fence_right)}]
+set north_read_span [expr {($core_right - $north_read_left) / 4.0}]
 for {set row 12} {$row < 16} {incr row} {
-    set left [expr {$north_match_right + ($row - 12) * $north_read_span}]
+    set left [expr {$north_read_left + ($row - 12) * $north_read_span}]
     set_io_pin_constraint -group -order -pin_names [row_pins $row $read_ports] \
         -region top:[expr {$left + 0.2}]-[expr {$left + $north_read_span - 0.2}]
 }

@@ -13,6 +13,12 @@ set die_height 113.40
 set core_margin 1.08
 set target_utilisation 50
 
+# Match fence at the northwest corner: left, bottom, right and top in um, then the rows of
+# each band and the free rows between bands
+set match_fence {6.048 50.22 69.984 107.48}
+set match_fence_rows 8
+set match_fence_gap 2
+
 # Placement and scan
 set top_layer M6
 set place_density 0.58
