@@ -94,3 +94,56 @@ worst paths were the request outputs, for example ``req_start[16]`` of row 1 at
 from the pins and up to 138 um. A trial with the south pins on M3 and M5 (the pin table
 of the specification) let the pin placer put each row's group on one layer and move
 rows 0 and 3 east, and was stopped at placement at -61.2 ps. The pins stay on M5.
+
+Detailed route, fill and sign-off of run 24
+-------------------------------------------
+
+Run 24 went on from its global route (-118.5 ps) through detailed routing, fill, GDS and
+the views, on 8 threads beside other runs. Detailed routing took 2 h 07 min (13 h 25 min
+of CPU, 20.2 GB at its peak) and 64 iterations. The violations fell from 16,701 after
+the first pass to 15 within 14 iterations and then to 7 over the last 50::
+
+    Total wire length = 435098 um.
+    Total number of vias = 649161.
+    [INFO DRT-0199]   Number of violations = 7.
+
+All seven lie on M4 at the payload banks' pins: five shorts (four with a bank's
+obstruction, one with VSS) and two spacing violations.
+
+With parasitics extracted by the kit's rules, the final stage reads:
+
+==========  =========  ========
+Corner      Setup ps   Hold ps
+==========  =========  ========
+slow (SS)   -128.2     -12.2
+fast (FF)   -97.6      -3.8
+==========  =========  ========
+
+The worst setup paths are the read bus (``rd_data[104]`` from row 1's payload bank),
+whose 791 ps output budget does not scale with the corner, and the worst hold paths
+start at ``wr_data`` inputs (input delay 0 ps at their minimum). The tile has 56,708
+cells without fill and taps, 19.9% of them SLVT. The views give a mean clock arrival at
+the registers of 254.4 ps (SS), 196.8 ps (TT) and 163.2 ps (FF).
+
+The whole sign-off of this tile (``signoff run signoff/xb_row_tile.toml``, 36 min) is
+its first: 22 checks passed, among them ``drc`` (the kit's deck on the GDS),
+``equiv``, ``rtl``, ``gatesim``, ``power``, ``crossings``, ``sdc``, ``clocks`` and
+``mutants``. It failed six::
+
+    FAIL  routing      4 of 7 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 1.8253 % (at most 1.5), 12.8 mV at row[1].u_row.u_link0.u_macro
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 1 shorts: VSS to row[2].u_row.payload_read_data1[63]
+    FAIL  slack        26 of 36 items passed
+            fail output_setup/func/SS: -0.12837 ns ... 267 of 548 endpoints miss
+            fail setup/func/SS: -0.076054 ns, gnt_col[15] to row[3].u_row.u_credit.crd_mask[5]
+            fail hold/func/SS: -0.011983 ns, wr_data[76] to row[1].u_row.write_data[12]
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 38 pins over; worst _91824_/A 0.4079 ns (at most 0.32)
+    ERROR record       runs/signoff.csv has no row for xb_row_tile
+
+``routing`` and ``lvs`` are the router's seven violations. Of the slew misses, 28 of 39 at
+SS and 69 of 71 at FF are scan-enable pins. Each miss has its row in signoff/pending.
+Run 25's floorplan supersedes this layout, so the tile is not fixed here: its next
+route gets the ECO stage.

@@ -46,4 +46,8 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 25   row tile, strip 6.48 um at 40%         place        -68.0   -0.44   -1.5                                        17_tile_routes
 25   row tile, clock tree                   cts          -42.7   -0.64   +5.9                                        17_tile_routes
 25   row tile, global route and repair      grt          -73.1   -0.94   +8.0     0                                  17_tile_routes
+24   row tile, detailed route and fill      final        -128.2  -5.93   -12.2              7      10,338    56,708  17_tile_routes
+26   column tile, match in a fenced region  place        -73.3   -8.76   +8.2                      7,127             18_col_tile_fence
+26   column tile, clock tree                cts          -70.5   -16.3   +6.0                      7,479             18_col_tile_fence
+27   top, clock tree on trunks (trial)      cts          -132.1  -7.75   +8.9                                        19_top_clock_tree
 ===  =====================================  ===========  ======  ======  =======  ========  =====  ========  ======  =========================
