@@ -68,6 +68,10 @@ PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_20120
 PICTURE_LEFS_chervil_xb = $(FLOW_BUILD)/xb_row_tile/views/xb_row_tile.lef $(FLOW_BUILD)/xb_col_tile/views/xb_col_tile.lef
 PICTURE_LEFS_xb_row_tile = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
 
+# Routed pictures, from the GDS
+picture-routed-%:
+	$(PYTHON_EXE) scripts/gds_picture.py runs/$*_routed.png $(FLOW_BUILD)/$*/9_final.gds
+
 picture-%:
 	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$* FLOW_BUILD=$(abspath $(FLOW_BUILD)/$*) \
 		openroad -no_init -no_splash -exit -threads 1 flow/scripts/write_def.tcl > $(FLOW_BUILD)/$*/logs/picture.log 2>&1

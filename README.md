@@ -11,7 +11,9 @@ outline around the chip's statistics block.
 
 ![Top placement, run 17](runs/chervil_xb_placement.png)
 
-The pictures in runs/ are written by `make picture-LEVEL` (scripts/layout_picture.py) from the placed databases.
+![Row tile routed, run 24: M4 blue, M5 orange](runs/xb_row_tile_routed.png)
+
+The pictures in runs/ are written by `make picture-LEVEL` (scripts/layout_picture.py) from the placed databases, and by `make picture-routed-LEVEL` (scripts/gds_picture.py) from a routed level's GDS.
 
 The design is specified in [doc/spec.rst](doc/spec.rst) and at its ports and
 registers in [doc/interface.rst](doc/interface.rst). The design review is kept
@@ -26,7 +28,7 @@ Figures are from the runs named, on the committed RTL unless the run says
 otherwise. Timing is setup slack at the slow corner (SS, 0.63 V, 100 C) with
 scan flops, clock gates, 5% OCV and 35 ps of uncertainty, with parasitics
 estimated from placement, on ideal clocks at placement and on the built tree after
-it. Register-file figures
+it, from the global route at global route, and extracted after detailed routing. Register-file figures
 rest on the kit's typical-only macro views and are estimates.
 
 | Target | Specification | Measured | Run |
@@ -37,17 +39,19 @@ rest on the kit's typical-only macro views and are estimates.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `signoff run signoff/chervil_xb.toml --only mutants` |
 | Murphi models (credit scheme, row pipeline) | no error | no error, 378,352 and 16,734 states | `make model`, [doc/model_checking.rst](doc/model_checking.rst) |
 | Placed setup slack, row tile | no worse than -59 ps | -34.0 ps placed, -22.8 ps after the clock tree (hold +7.6 ps) | runs/15_row_tile_route.rst, runs 18 and 19 |
-| Placed setup slack, column tile | no worse than -59 ps | -121.9 ps placed, -140.9 ps after the clock tree (open) | runs/14_col_tile_pause_flags.rst, run 21 |
+| Placed setup slack, column tile | no worse than -59 ps | -73.3 ps placed with the match in a fenced region, -70.5 ps after the clock tree (open) | runs/18_col_tile_fence.rst, run 26 |
 | Placed setup slack, top | no worse than -59 ps | +2.0 ps (against the placed tiles' views of runs 16 and 13) | runs/12_top_placement.rst, run 17 |
-| Utilisation at placement | 52% row tile, 50% column tile | 52%, 50% | runs 18 and 21 |
+| Utilisation at placement | 52% row tile, 50% column tile | 52.5%, 52.0% | runs 25 and 26 |
 | Top channels | at most 12 um | 9.99 to 11.90 um, and 12.07 um at the west arm's north strip (open) | `scripts/check_channels.tcl` on run 17 |
 | SLVT share of cells | at most 25% | row tile 19.4%, column tile 23.0%, top 1.7% | runs 18, 21 and 17 |
 | Outline | L around the statistics block in the northeast quarter | notch of 137.2 x 213.0 um where the quarter is 137.2 x 257.7 um (open) | doc/spec.rst, Floorplan |
 | Cells at synthesis | estimates 21,000 row tile, 23,000 column tile, 10,000 top | 54,577, 48,207, 8,960 | the synthesis of runs 13, 11 and 15 (runs/09_pool_depth.rst) |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100%, one unreachable case excluded | `signoff run signoff/chervil_xb.toml --only coverage` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
-| Global route overflow | none | row tile 0, column tile 0 (setup -343.9 and -656.1 ps after repair, open) | runs/15_row_tile_route.rst run 22, runs/16_col_tile_route.rst run 21 |
-| Static IR drop, detailed routing, DRC, LVS, whole sign-off | as the specification states | not measured yet: no level is routed in detail | |
+| Global route overflow | none | row tile 0, setup -73.1 ps after repair (run 25); column tile 0 (run 21) | runs/17_tile_routes.rst, runs/16_col_tile_route.rst |
+| Whole sign-off, row tile | SIGNOFF PASS | FAIL: 22 checks pass (drc, equiv, rtl, gatesim, power among them); routing and lvs (7 router violations at the payload banks' pins), ir (1.83% and 1.93% against 1.5%), slack (-128.4 ps setup, -12.0 ps hold), electrical (38 slew misses) and record fail | runs/17_tile_routes.rst, run 24 |
+| Whole sign-off, column tile and top | SIGNOFF PASS | not run: neither level is routed in detail | |
+| Top clock tree against the tiles | within 30 ps | -5.2 to +4.8 ps (SS), -4.5 to +7.3 ps (FF), on the placed top of run 17 | runs/19_top_clock_tree.rst, run 27 |
 
 
 ## Status
@@ -55,24 +59,25 @@ rest on the kit's typical-only macro views and are estimates.
 The RTL, the reference model, the testbench and the specification are
 complete for the base revision. `signoff run --only lock,design,bench` passes at
 every level, and mutants and coverage pass at the top. The project's own
-stages now go on from placement through clock tree, global and detailed
-routing, fill, GDS and the tiles' views, but no level has passed global route
-yet: detailed routing, fill, GDS and the views have not run, no whole
-`signoff run` has been made, and the design is not signed off.
+stages go from placement through clock tree, global and detailed routing,
+fill, GDS and the tiles' views. The row tile is the first level routed in detail
+and run through the whole sign-off (run 24, six checks fail); the design is not
+signed off.
 
 Open, and listed in [signoff/pending](signoff/pending):
 
-- The column tile is 122 ps short at placement and 141 ps after its clock tree.
-  The worst paths go from the request inputs through about 21 levels of the
-  match. A flatter match that removes five of those levels has passed the
-  bench but has not been placed.
-- The row tile's first global route overflowed over the payload banks, which no
-  horizontal layer crosses. On a routing strip under the banks it routes with no
-  overflow (run 22), but the strip pushed the read-bus muxes away from their
-  pins and the tile reads -343.9 ps after global route and repair. The column
-  tile routes globally with no overflow but reads -656.1 ps after repair.
-- The top's clock tree is not yet balanced to the tiles' own insertion delays,
-  and the top has not been placed on the routed tiles' views.
+- The row tile of run 24 misses setup on its read bus (-128.4 ps) and hold on its
+  `wr_data` inputs (-12.0 ps), keeps seven router violations at the payload banks'
+  pins (one of them a short to VSS), drops 1.83% and 1.93% on its supplies against
+  1.5%, and has 38 slew misses, most on the scan-enable tree. The floorplan of
+  run 25 (routing strip at 40% density, read bus first among the south pins)
+  reads -73.1 ps at global route against -118.5 ps and is the next one routed.
+  `flow/scripts/eco.tcl`, the ECO stage for the routed database, is written and
+  not yet part of the flow.
+- The column tile is 14 ps short at placement (-73.3 ps, run 26) with the match
+  in a fenced region; it has not been routed in detail.
+- The top has not been placed on routed tile views. Its clock tree stage balances
+  the tiles to the top's registers on the placed top of run 17 (run 27).
 - The west arm's north strip came out 12.07 um wide on run 17. The strips are
   now 11.8 um, which leaves 11.94 um there once the top is placed again.
 - The column tile is 0.72 of the row tile's height, so the L outline leaves the
