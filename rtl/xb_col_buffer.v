@@ -33,6 +33,11 @@ module xb_col_buffer (
   reg        col_end_n;
   reg [63:0] col_data_n;
 
+  // The buffer control reads its own copy of the valid bit, held in the true sense so that
+  // synthesis does not merge it with the port flop. The port flop then drives little more
+  // than its pin and is placed beside it.
+  reg        output_valid;
+
   assign col_valid = ~col_valid_n;
   assign col_start = ~col_start_n;
   assign col_end = ~col_end_n;
@@ -90,7 +95,7 @@ module xb_col_buffer (
   wire spare_push;
 
   assign arrival = read_pending & bus_valid;
-  assign output_free = ~col_valid | ~col_stop;
+  assign output_free = ~output_valid | ~col_stop;
   assign spare_any = spare_count != 2'd0;
   assign spare_full = spare_count == 2'd2;
   assign take_spare = output_free & spare_any;
@@ -100,12 +105,15 @@ module xb_col_buffer (
   always @(posedge clk) begin
     if (rst) begin
       col_valid_n <= 1'b1;
+      output_valid <= 1'b0;
       spare_count <= 2'd0;
       spare_write <= 1'b0;
       spare_read <= 1'b0;
     end else begin
-      if (output_free)
+      if (output_free) begin
         col_valid_n <= ~(spare_any | arrival);
+        output_valid <= spare_any | arrival;
+      end
       if (spare_push)
         spare_write <= ~spare_write;
       if (take_spare)
@@ -202,8 +210,8 @@ module xb_col_buffer (
   wire [3:0] flags_arrival;
   wire [3:0] flags_none;
 
-  assign flags_arrival = pause_flags(1'b1, output_free, spare_any, take_spare, col_valid, spare_count, issued);
-  assign flags_none = pause_flags(1'b0, output_free, spare_any, take_spare, col_valid, spare_count, issued);
+  assign flags_arrival = pause_flags(1'b1, output_free, spare_any, take_spare, output_valid, spare_count, issued);
+  assign flags_none = pause_flags(1'b0, output_free, spare_any, take_spare, output_valid, spare_count, issued);
 
   always @(posedge clk) begin
     if (rst) begin

@@ -83,7 +83,7 @@ module xb_match #(
   // Matrices are row-major (bit r*16+c), except grant_mask, grant_map and the maps named
   // _col or _by_col, which are column-major (bit c*16+r).
   wire [15:0]  own_valid;
-  wire [15:0]  issued_before;
+  wire [15:0]  repeat_column;
   wire [16*STARVE_WIDTH-1:0] starve;
   wire [63:0]  accept_last;
   wire [255:0] grant_mask;
@@ -133,7 +133,10 @@ module xb_match #(
       assign own_valid[col] = held[col] | won[col];
       assign own_row[col*4 +: 4] = won[col] ? won_row[col*4 +: 4] : held_row[col*4 +: 4];
       assign issued[col] = kept[col] | won[col];
-      assign issued_before[col] = continued[col] | (won[col] & won_same[col]);
+      // Whether the column was issued on the same row in the previous cycle, for a column
+      // that is issued now. It then holds a bit of the issue map, so won is ~kept, and the
+      // selects of the late request bits come straight from flops.
+      assign repeat_column[col] = continued[col] | (~kept[col] & won_same[col]);
 
       assign count = starve_base[col*STARVE_WIDTH +: STARVE_WIDTH];
       assign count_up = (count == STARVE_LIMIT) ? count : count + 1'b1;
@@ -178,14 +181,15 @@ module xb_match #(
       assign owned_row = owned_map[row*16 +: 16];
       assign parked = owned_row & ~issue_row;
 
-      // Both values of col_stop are formed and it selects last.
+      // Both values of col_stop are formed and it selects last. A column in the issue map is
+      // issued, so its pause comes from the issued flags.
       assign resume_request = (col_stop & parked & ~pause_stop) | (~col_stop & parked & ~pause_go);
-      assign going = (col_stop & issue_row & ~pause_stop) | (~col_stop & issue_row & ~pause_go);
+      assign going = (col_stop & issue_row & ~pause_stop_issued) | (~col_stop & issue_row & ~pause_go_issued);
       assign parked_paused = ~|resume_request;
       assign issue_going = |going;
 
-      assign next_select = |(issue_row & issued_before);
-      assign single_select = issue_row & ~issued_before;
+      assign next_select = |(issue_row & repeat_column);
+      assign single_select = issue_row & ~repeat_column;
 
       assign row_end[row] = (next_select & end_next[row]) | |(single_select & req_single[row*16 +: 16]);
       assign row_free[row] = parked_paused & (~issue_going | row_end[row]);
