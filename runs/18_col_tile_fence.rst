@@ -60,3 +60,44 @@ Run 26                      WNS ps      TNS ns    Hold ps  Util
 clock tree                  -70.5       -16.3     +6.0     55%
 first global route          -133.7                -27.9
 ==========================  ==========  ========  =======  ======
+
+Shallower repeat-column select
+------------------------------
+
+In run 26 the path from ``req_single`` through the row end to ``row_free`` took about
+185 ps, against a few gates for ``end_next``: synthesis had put the late request bits
+behind select logic four or five levels from the flops. The per-column signal "issued
+on this row last cycle" is now formed from flops alone (continued, or won on the same
+row and not kept), which holds because a column in the issue map is issued, and it
+replaces a 16-input OR. The pause flags are used the same way. The column buffer's
+control reads a valid register of its own, stored in the true sense so that synthesis
+does not merge it with the port flop, and the port flop then drives little more than
+its pin. Both changes are cycle-exact: the unit bench passes 25 of 25, and the top's
+``design`` and ``bench`` pass with the same figures. Run 28 placed it in a separate
+build at three threads (``make flow-xb_col_tile-place FLOW_THREADS=3``):
+
+==============================  ============  ============
+Column tile, placement          run 26        run 28
+==============================  ============  ============
+WNS ps                          -73.3         -53.4
+TNS ns                          -8.76         -4.00
+Hold ps (ideal clocks)          +8.2          +6.1
+Utilisation                     52.0%         50.3%
+SLVT share                      23.0%         23.0%
+Cells at synthesis              50,376        47,558
+``req_single``                  -73.3         -33.1
+``col_stop``                    -48.5         -39.1
+``gnt_valid`` / ``gnt_col``     -37.3 / -32.6 -45.9 / -53.4
+``col_valid`` / ``col_data``    -54.9 / -63.3 -49.3 / -23.4
+``rd_data`` inputs              +14.6         -16.1
+==============================  ============  ============
+
+The worst path is now the ``gnt_col[51]`` output: its grant flop also feeds the accept
+pointers inside the region and drives 12.5 fF (115 ps). A trial with true-sense copies of
+the grant registers for the pointers (80 flops more) gained 18 to 21 ps on the grant
+outputs and lost more on their inputs (-62.4 ps), and was dropped.
+
+The margin is 5.6 ps, and placement moves by about 10 ps between thread counts. The
+scan chains' first order ties the ``scan_out`` pins on the east edge to whichever flop
+ends each chain, and global placement then pulls that flop east: the -63.3 ps of
+``col_data[344]`` in run 26 was the end of chain 0.

@@ -50,4 +50,5 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 26   column tile, match in a fenced region  place        -73.3   -8.76   +8.2                      7,127             18_col_tile_fence
 26   column tile, clock tree                cts          -70.5   -16.3   +6.0                      7,479             18_col_tile_fence
 27   top, clock tree on trunks (trial)      cts          -132.1  -7.75   +8.9                                        19_top_clock_tree
+28   column tile, repeat select from flops  place        -53.4   -4.00   +6.1                                47,558  18_col_tile_fence
 ===  =====================================  ===========  ======  ======  =======  ========  =====  ========  ======  =========================
