@@ -101,3 +101,15 @@ The margin is 5.6 ps, and placement moves by about 10 ps between thread counts. 
 scan chains' first order ties the ``scan_out`` pins on the east edge to whichever flop
 ends each chain, and global placement then pulls that flop east: the -63.3 ps of
 ``col_data[344]`` in run 26 was the end of chain 0.
+
+Run 29 builds the same RTL in the project build from synthesis, at the default four
+threads (``make flow-xb_col_tile-place``), and lands on run 28's figures::
+
+    worst slack max -53.4
+    tns max -3996.0
+    worst slack min 6.1
+    Design area 6894 um^2 50% utilization.
+
+``scripts/check_floorplan.tcl`` passes (50.3%, four chains of 1,086 to 1,089 flops), and
+12,679 of 55,130 cells are SLVT (23.0%). The clock tree, global route and detailed route
+of this netlist have not run yet.

@@ -51,4 +51,5 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 26   column tile, clock tree                cts          -70.5   -16.3   +6.0                      7,479             18_col_tile_fence
 27   top, clock tree on trunks (trial)      cts          -132.1  -7.75   +8.9                                        19_top_clock_tree
 28   column tile, repeat select from flops  place        -53.4   -4.00   +6.1                                47,558  18_col_tile_fence
+29   column tile, run 28 in the project build  place        -53.4   -4.00   +6.1                      6,894     55,130  18_col_tile_fence
 ===  =====================================  ===========  ======  ======  =======  ========  =====  ========  ======  =========================

@@ -38,10 +38,10 @@ rest on the kit's typical-only macro views and are estimates.
 | Restructured RTL against the reference model | flit for flit, cycle for cycle | equal in all 2,500 cycles of the workload and of the random-ready vectors | bench runs test=workload and test=pause_end |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `signoff run signoff/chervil_xb.toml --only mutants` |
 | Murphi models (credit scheme, row pipeline) | no error | no error, 378,352 and 16,734 states | `make model`, [doc/model_checking.rst](doc/model_checking.rst) |
-| Placed setup slack, row tile | no worse than -59 ps | -34.0 ps placed, -22.8 ps after the clock tree (hold +7.6 ps) | runs/15_row_tile_route.rst, runs 18 and 19 |
-| Placed setup slack, column tile | no worse than -59 ps | -73.3 ps placed with the match in a fenced region, -70.5 ps after the clock tree (open) | runs/18_col_tile_fence.rst, run 26 |
+| Placed setup slack, row tile | no worse than -59 ps | -68.0 ps placed (TNS -0.44 ns), -42.7 ps after the clock tree, -73.1 ps after global route (open) | runs/17_tile_routes.rst, run 25 |
+| Placed setup slack, column tile | no worse than -59 ps | -53.4 ps placed (TNS -4.00 ns, hold +6.1 ps) | runs/18_col_tile_fence.rst, run 29 |
 | Placed setup slack, top | no worse than -59 ps | +2.0 ps (against the placed tiles' views of runs 16 and 13) | runs/12_top_placement.rst, run 17 |
-| Utilisation at placement | 52% row tile, 50% column tile | 52.5%, 52.0% | runs 25 and 26 |
+| Utilisation at placement | 52% row tile, 50% column tile | 52.5%, 50.3% | runs 25 and 29 |
 | Top channels | at most 12 um | 9.99 to 11.90 um, and 12.07 um at the west arm's north strip (open) | `scripts/check_channels.tcl` on run 17 |
 | SLVT share of cells | at most 25% | row tile 19.4%, column tile 23.0%, top 1.7% | runs 18, 21 and 17 |
 | Outline | L around the statistics block in the northeast quarter | notch of 137.2 x 213.0 um where the quarter is 137.2 x 257.7 um (open) | doc/spec.rst, Floorplan |
@@ -74,8 +74,10 @@ Open, and listed in [signoff/pending](signoff/pending):
   reads -73.1 ps at global route against -118.5 ps and is the next one routed.
   `flow/scripts/eco.tcl`, the ECO stage for the routed database, is written and
   not yet part of the flow.
-- The column tile is 14 ps short at placement (-73.3 ps, run 26) with the match
-  in a fenced region; it has not been routed in detail.
+- The column tile meets its placement target (-53.4 ps, run 29) with the match in
+  a fenced region, but its clock tree and routes have run only on the earlier
+  netlist of run 26, and it has not been routed in detail. The row tile's
+  committed floorplan is 9 ps short at placement (-68.0 ps, run 25).
 - The top has not been placed on routed tile views. Its clock tree stage balances
   the tiles to the top's registers on the placed top of run 17 (run 27).
 - The west arm's north strip came out 12.07 um wide on run 17. The strips are
