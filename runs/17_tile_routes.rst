@@ -147,3 +147,21 @@ its first: 22 checks passed, among them ``drc`` (the kit's deck on the GDS),
 SS and 69 of 71 at FF are scan-enable pins. Each miss has its row in signoff/pending.
 Run 25's floorplan supersedes this layout, so the tile is not fixed here: its next
 route gets the ECO stage.
+
+ECO stage, first trial
+----------------------
+
+``flow/scripts/eco.tcl`` is the ECO stage for a routed database: extraction, hold repair
+and setup repair on extracted parasitics with every other cell locked, legalisation of
+the new and resized cells, and new routes for their nets and for the nets of the
+router's violations. It is not part of the flow yet. Its trial on run 24's routed
+database (four threads, a separate build) read -130.6 ps and -15.1 ps before repair,
+inserted 60 hold buffers (hold +8.1 ps on its own estimate) and resized 427 cells
+(setup -128.2 ps, TNS from -2.44 to -1.57 ns on the worst endpoints), and routed 732
+nets again. Two earlier trials stopped in setup repair: buffer removal crashed on
+extracted parasitics (signal 11 in ``Resizer::stitchTrees``), and new buffers stopped it
+with RSZ-0074, because it builds their trees from global routes that a routed database
+lacks; setup repair in the stage now only sizes cells and swaps their Vt and pins. The
+detailed route of the third trial reported 859,553 violations at 30% of its first pass
+and was stopped. Its cause has not been found, and the stage's routing step has to
+work before the stage joins the flow.
