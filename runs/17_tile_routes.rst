@@ -165,3 +165,8 @@ lacks; setup repair in the stage now only sizes cells and swaps their Vt and pin
 detailed route of the third trial reported 859,553 violations at 30% of its first pass
 and was stopped. Its cause has not been found, and the stage's routing step has to
 work before the stage joins the flow.
+
+Run 25 was routed in its separate build on 8 threads (the route stage's command run by
+hand): 2 h 09 min (11 h 21 min of CPU, 18.7 GB at its peak), ending with six violations
+(three shorts, two spacing, one end-of-line spacing). Fill, views and sign-off of that
+layout have not run.

@@ -113,3 +113,6 @@ threads (``make flow-xb_col_tile-place``), and lands on run 28's figures::
 ``scripts/check_floorplan.tcl`` passes (50.3%, four chains of 1,086 to 1,089 flops), and
 12,679 of 55,130 cells are SLVT (23.0%). The clock tree, global route and detailed route
 of this netlist have not run yet.
+
+Its clock tree (``make flow-xb_col_tile-cts``) ends at -35.7 ps, TNS -4.00 ns, hold
++6.0 ps and 53% utilisation.

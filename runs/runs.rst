@@ -52,4 +52,6 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 27   top, clock tree on trunks (trial)      cts          -132.1  -7.75   +8.9                                        19_top_clock_tree
 28   column tile, repeat select from flops  place        -53.4   -4.00   +6.1                                47,558  18_col_tile_fence
 29   column tile, run 28 in the project build  place        -53.4   -4.00   +6.1                      6,894     55,130  18_col_tile_fence
+29   column tile, clock tree                cts          -35.7   -4.00   +6.0                      7,268             18_col_tile_fence
+25   row tile, detailed route               route                                           6                        17_tile_routes
 ===  =====================================  ===========  ======  ======  =======  ========  =====  ========  ======  =========================

@@ -39,7 +39,7 @@ rest on the kit's typical-only macro views and are estimates.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `signoff run signoff/chervil_xb.toml --only mutants` |
 | Murphi models (credit scheme, row pipeline) | no error | no error, 378,352 and 16,734 states | `make model`, [doc/model_checking.rst](doc/model_checking.rst) |
 | Placed setup slack, row tile | no worse than -59 ps | -68.0 ps placed (TNS -0.44 ns), -42.7 ps after the clock tree, -73.1 ps after global route (open) | runs/17_tile_routes.rst, run 25 |
-| Placed setup slack, column tile | no worse than -59 ps | -53.4 ps placed (TNS -4.00 ns, hold +6.1 ps) | runs/18_col_tile_fence.rst, run 29 |
+| Placed setup slack, column tile | no worse than -59 ps | -53.4 ps placed (TNS -4.00 ns, hold +6.1 ps), -35.7 ps after the clock tree | runs/18_col_tile_fence.rst, run 29 |
 | Placed setup slack, top | no worse than -59 ps | +2.0 ps (against the placed tiles' views of runs 16 and 13) | runs/12_top_placement.rst, run 17 |
 | Utilisation at placement | 52% row tile, 50% column tile | 52.5%, 50.3% | runs 25 and 29 |
 | Top channels | at most 12 um | 9.99 to 11.90 um, and 12.07 um at the west arm's north strip (open) | `scripts/check_channels.tcl` on run 17 |
@@ -74,9 +74,8 @@ Open, and listed in [signoff/pending](signoff/pending):
   reads -73.1 ps at global route against -118.5 ps and is the next one routed.
   `flow/scripts/eco.tcl`, the ECO stage for the routed database, is written and
   not yet part of the flow.
-- The column tile meets its placement target (-53.4 ps, run 29) with the match in
-  a fenced region, but its clock tree and routes have run only on the earlier
-  netlist of run 26, and it has not been routed in detail. The row tile's
+- The column tile meets its placement target (-53.4 ps, run 29, and -35.7 ps after
+  its clock tree) with the match in a fenced region, but it has not been routed. The row tile's
   committed floorplan is 9 ps short at placement (-68.0 ps, run 25).
 - The top has not been placed on routed tile views. Its clock tree stage balances
   the tiles to the top's registers on the placed top of run 17 (run 27).
