@@ -202,6 +202,7 @@ module chervil_xb_tb;
   // Entry: {length-1[31:29], index[28:26], end[25], start[24], n[23:0]}
   int unsigned sb_entry [FLOWS * FIFO_DEPTH];
   int sb_time [FLOWS * FIFO_DEPTH];
+  int sb_start_gap [FLOWS * FIFO_DEPTH];
   int sb_head [FLOWS];
   int sb_tail [FLOWS];
   bit sb_last_end [FLOWS];
@@ -220,12 +221,17 @@ module chervil_xb_tb;
   bit col_in_packet [PORTS];
   int col_source [PORTS];
   int col_last_end_cycle [PORTS];
+  int col_last_cycle [PORTS];
+  int col_run [PORTS];
+  int col_longest_run [PORTS];
 
   function automatic int slot(int flow, int position);
     return flow * FIFO_DEPTH + (position % FIFO_DEPTH);
   endfunction
 
-  function automatic void sb_push(int port, int dest, int n, bit start, bit last, int index, int length);
+  // start_gap: idle cycles before flit 1, which hold back the packet's request
+  function automatic void sb_push(int port, int dest, int n, bit start, bit last, int index, int length,
+                                  int start_gap = 0);
     int flow;
     flow = port * PORTS + dest;
     if (sb_tail[flow] - sb_head[flow] >= FIFO_DEPTH) begin
@@ -234,6 +240,7 @@ module chervil_xb_tb;
     end
     sb_entry[slot(flow, sb_tail[flow])] = {3'(length - 1), 3'(index), last, start, 24'(n)};
     sb_time[slot(flow, sb_tail[flow])] = cycle;
+    sb_start_gap[slot(flow, sb_tail[flow])] = start_gap;
     sb_tail[flow]++;
     sent_row[port]++;
   endfunction
@@ -270,6 +277,7 @@ module chervil_xb_tb;
     int flow;
     int position;
     int latency;
+    int expected;
     int length;
     int unsigned entry;
     bit found;
@@ -300,6 +308,10 @@ module chervil_xb_tb;
     end
     if (last)
       col_last_end_cycle[column] = cycle;
+    col_run[column] = col_last_cycle[column] == cycle - 1 ? col_run[column] + 1 : 1;
+    col_last_cycle[column] = cycle;
+    if (col_run[column] > col_longest_run[column])
+      col_longest_run[column] = col_run[column];
 
     // order per flow
     flow = source * PORTS + column;
@@ -340,14 +352,19 @@ module chervil_xb_tb;
     end
 
     // latency from ingress pins to egress pins
+    // A packet of two or more flits requests once its flit 1 is stored, so a gap before
+    // flit 1 delays flit 0 by as many cycles. The zero-load figure counts flits without it.
     latency = cycle - sb_time[slot(flow, position)];
-    if (latency > worst_latency)
-      worst_latency = latency;
-    if (latency > worst_latency_by_length[length])
-      worst_latency_by_length[length] = latency;
-    if (latency_check && latency != (length == 1 ? 7 : 8))
+    expected = (length == 1 ? 7 : 8) + sb_start_gap[slot(flow, position)];
+    if (sb_start_gap[slot(flow, position)] == 0) begin
+      if (latency > worst_latency)
+        worst_latency = latency;
+      if (latency > worst_latency_by_length[length])
+        worst_latency_by_length[length] = latency;
+    end
+    if (latency_check && latency != expected)
       fail($sformatf("flow %0d->%0d: flit %0d of a %0d-flit packet took %0d cycles at zero load, expected %0d",
-                     source, column, entry[28:26], length, latency, length == 1 ? 7 : 8));
+                     source, column, entry[28:26], length, latency, expected));
 
     sb_last_end[flow] = last;
     sb_head[flow] = position + 1;
@@ -562,7 +579,8 @@ module chervil_xb_tb;
     ing_dest[port * 4 +: 4] = 4'(pkt_dest[port]);
     ing_data[port * 64 +: 64] = payload(port, src_n[port]);
     if (pkt_record[port])
-      sb_push(port, pkt_dest[port], src_n[port], start, last, index, pkt_len[port]);
+      sb_push(port, pkt_dest[port], src_n[port], start, last, index, pkt_len[port],
+              start && !last ? pkt_gap[port][1] : 0);
     src_n[port]++;
     pkt_index[port]++;
     if (last)
@@ -1198,6 +1216,9 @@ module chervil_xb_tb;
       col_in_packet[port] = 1'b0;
       col_source[port] = 0;
       col_last_end_cycle[port] = 0;
+      col_last_cycle[port] = -2;
+      col_run[port] = 0;
+      col_longest_run[port] = 0;
       src_mode[port] = SRC_OFF;
       src_fixed_dest[port] = port;
       src_len_min[port] = 1;
@@ -1361,6 +1382,7 @@ module chervil_xb_tb;
     int port;
     int dest;
     logic [15:0] watched;
+    logic [31:0] data;
     for (int phase = 0; phase < 2; phase++) begin
       watched = '0;
       for (int length = 1; length <= 8; length++) begin
@@ -1402,13 +1424,40 @@ module chervil_xb_tb;
       wait_cycles(4);
     end
     drain(400);
+
+    // deep queues of single-flit packets
+    // At SHIFT +3 one queue of a row may hold up to 199 flits under the credit rule, so it
+    // stores far more than 128 end flits, and its column must still read one every cycle.
+    for (int row = 0; row < PORTS; row++)
+      csr_write_reg(ADDR_SHIFT + row, 3);
+    set_all_sinks(EGR_STALL);
+    for (port = 0; port < PORTS; port++) begin
+      set_source(port, SRC_FIXED, 1, 1, 1'b1);
+      src_fixed_dest[port] = (port + 1) % PORTS;
+      busy_length[port] = 1;
+    end
+    wait_cycles(280);
+    csr_read(ADDR_OCC + 1, data);
+    if (data <= 128)
+      fail($sformatf("queue 1 of row 0 holds %0d single-flit packets, not more than 128", data));
+    $display("deep queues: %0d flits in queue 1 of row 0", data);
+    stop_sources();
+    set_all_sinks(EGR_READY);
+    busy_watch = '1;
+    wait_cycles(180);
+    busy_watch = '0;
+    drain(600);
+    for (int row = 0; row < PORTS; row++)
+      csr_write_reg(ADDR_SHIFT + row, 0);
   endtask
 
   task automatic run_zero_load();
     int ports [6] = '{0, 5, 10, 15, 3, 12};
     int dests [6] = '{0, 11, 3, 15, 8, 6};
     int lengths [3] = '{1, 2, 8};
-    int first_lengths [3] = '{2, 3, 8};
+    int first_lengths [7] = '{2, 3, 8, 3, 2, 2, 3};
+    int second_lengths [7] = '{2, 2, 2, 3, 3, 4, 5};
+    int second_gaps [7] = '{0, 0, 0, 0, 1, 2, 3};
     latency_check = 1'b1;
     for (int l = 0; l < 3; l++)
       for (int i = 0; i < 6; i++) begin
@@ -1420,13 +1469,16 @@ module chervil_xb_tb;
         wait_cycles(6);
       end
 
-    // back-to-back pairs in every row and column
-    for (int pattern = 0; pattern < 3; pattern++)
+    // pairs in every row and column
+    // When the first packet's end flit is read, the second is complete, or has two or more
+    // flits stored and more to come, or has only its start flit stored. Each case must
+    // start the second packet as soon as its flit 1 is stored.
+    for (int pattern = 0; pattern < 7; pattern++)
       for (int shift = 0; shift < PORTS; shift++) begin
         for (int port = 0; port < PORTS; port++) begin
           set_source(port, SRC_SCRIPT, 1, 8, 1'b1);
           queue_packet(port, (port + shift) % PORTS, first_lengths[pattern]);
-          queue_packet(port, (port + shift) % PORTS, 2);
+          queue_packet_gap(port, (port + shift) % PORTS, second_lengths[pattern], 1, second_gaps[pattern]);
         end
         wait_sources_idle(40);
         wait_delivered(40);
@@ -1504,6 +1556,33 @@ module chervil_xb_tb;
         end
       end
     end
+    drain(400);
+
+    // packets behind another row's packet
+    // Row r sends a 2-flit packet three cycles after row r^8 starts an 8-flit packet to the
+    // same column, and then a 6-flit packet with a gap before its flit 3. Three flits of
+    // that packet are stored before the 2-flit packet ends, so the column reads both rows'
+    // packets up to the gap without an idle cycle.
+    for (int port = 0; port < PORTS; port++)
+      src_gap_permille[port] = 0;
+    for (int half = 0; half < 2; half++)
+      for (int shift = 0; shift < PORTS; shift++) begin
+        for (int column = 0; column < PORTS; column++)
+          col_longest_run[column] = 0;
+        for (int row = 8 * half; row < 8 * half + 8; row++) begin
+          set_source(row, SRC_SCRIPT, 1, 8, 1'b1);
+          set_source(row ^ 8, SRC_SCRIPT, 1, 8, 1'b1);
+          queue_packet(row ^ 8, (row + shift) % PORTS, 8);
+          queue_packet_gap(row, (row + shift) % PORTS, 2, 0, 3);
+          queue_packet_gap(row, (row + shift) % PORTS, 6, 3, 10);
+        end
+        wait_sources_idle(60);
+        wait_delivered(40);
+        for (int row = 8 * half; row < 8 * half + 8; row++)
+          if (col_longest_run[(row + shift) % PORTS] < 12)
+            fail($sformatf("column %0d idled after %0d flits of rows %0d and %0d, before the gap in row %0d's second packet",
+                           (row + shift) % PORTS, col_longest_run[(row + shift) % PORTS], row ^ 8, row, row));
+      end
     drain(400);
   endtask
 
