@@ -36,7 +36,7 @@ rest on the kit's typical-only macro views and are estimates.
 | Throughput, uniform full load, 1-to-8-flit packets | at least 0.85 flits per column per cycle | 0.928 | bench run test=workload |
 | Zero-load latency, worst flit of 1-, 2- and 8-flit packets | at most 13 cycles | 8 cycles | bench run test=zero_load |
 | Restructured RTL against the reference model | flit for flit, cycle for cycle | equal in all 2,500 cycles of the workload and of the random-ready vectors | bench runs test=workload and test=pause_end |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `signoff run signoff/chervil_xb.toml --only mutants` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | top 29 of 30, 20 of 20; row tile 29 of 30, 18 of 20 | `signoff run signoff/LEVEL.toml --only lock,design,bench,mutants` on the bench of commit ae9ee41 |
 | Murphi models (credit scheme, row pipeline) | no error | no error, 378,352 and 16,734 states | `make model`, [doc/model_checking.rst](doc/model_checking.rst) |
 | Placed setup slack, row tile | no worse than -59 ps | -68.0 ps placed (TNS -0.44 ns), -42.7 ps after the clock tree, -73.1 ps after global route (open) | runs/17_tile_routes.rst, run 25 |
 | Placed setup slack, column tile | no worse than -59 ps | -53.4 ps placed (TNS -4.00 ns, hold +6.1 ps), -35.7 ps after the clock tree | runs/18_col_tile_fence.rst, run 29 |
@@ -97,8 +97,12 @@ Open, and listed in [signoff/pending](signoff/pending):
   tile has a final database. On that database the SLVT share (19.9%) and utilisation
   (54.2%) pass, the scan flush passes on all four chains, and the register files'
   clock pins arrive 59.0 ps from the registers' mean at SS, 0.2 ps over the bar.
-- Eight mutants survive in the row tile's draw, four of them in control logic
-  (runs/23_row_tile_signoff.rst), without tests of their own yet.
+- Three mutants survive in the row tile's draw (run 23 left eight), two of them in
+  control logic: 104 (a link bank's read enable held on) and 7 (the write-data clock
+  gate's test enable held on) change nothing at any tile port, and 105 (``rd_start``
+  loaded while ``rd_valid`` is low) changes the row tile's read bus but nothing that the
+  column tile passes on, so only a tile-level bench could see it. The top's draw keeps
+  one survivor (payload bank 0 read on a bank-1 entry), which changes no port.
 - The empty-queue floor (the ECO revision) is not started; the row tile carries its
   spare gates beside the credit-mask flops.
 
