@@ -97,12 +97,12 @@ Open, and listed in [signoff/pending](signoff/pending):
   tile has a final database. On that database the SLVT share (19.9%) and utilisation
   (54.2%) pass, the scan flush passes on all four chains, and the register files'
   clock pins arrive 59.0 ps from the registers' mean at SS, 0.2 ps over the bar.
-- Three mutants survive in the row tile's draw (run 23 left eight), two of them in
-  control logic: 104 (a link bank's read enable held on) and 7 (the write-data clock
-  gate's test enable held on) change nothing at any tile port, and 105 (``rd_start``
-  loaded while ``rd_valid`` is low) changes the row tile's read bus but nothing that the
-  column tile passes on, so only a tile-level bench could see it. The top's draw keeps
-  one survivor (payload bank 0 read on a bank-1 entry), which changes no port.
+- Three mutants survive in the row tile's draw (run 23 left eight). Mutant 7 (the
+  write-data clock gate's test enable held on) and mutant 104 (a link bank's read enable
+  held on, control logic) change nothing at any tile port. Mutant 105 (``rd_start``
+  loaded while ``rd_valid`` is low, control logic) changes the row tile's read bus but
+  nothing that the column tile passes on, so only a tile-level bench could see it. The
+  top's draw keeps one survivor (payload bank 0 read on a bank-1 entry), which changes no port.
 - The empty-queue floor (the ECO revision) is not started; the row tile carries its
   spare gates beside the credit-mask flops.
 
