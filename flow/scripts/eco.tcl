@@ -1,15 +1,14 @@
-# ECO on the routed database: setup repair by Vt swaps on extracted parasitics
+# ECO on the routed database, first session: extraction and setup repair by Vt swaps
 #
 # The kit's L, R and SL flavours of a cell share one layout but for the implant layers, so a
-# swap keeps every pin and route and needs no routing. Cells on the failing paths at the
-# slow corner go to SLVT, the worst paths first, while the SLVT share stays under its limit,
-# and a swap that ends up on a hold miss at either corner is taken back. New buffers and
-# rerouted nets are left out: a detailed route of changed nets on run 24's routed database
-# reported 859,553 violations and was stopped.
+# swap keeps every pin and route. Cells on the failing paths at the slow corner go to SLVT,
+# the worst paths first, while the SLVT share stays under its limit, and a swap that ends up
+# on a hold miss at either corner is taken back.
 #
 # Extraction rewrites the routes that it reads, and a database written after it lost three
-# M2 shapes in the GDS, so this session only writes the list of swaps, and
-# eco_apply.tcl makes them on the routed database in a session of its own.
+# M2 shapes in the GDS, so this session only writes the SPEF and the list of swaps.
+# eco_apply.tcl makes the swaps on the routed database in a session of its own, repairs
+# what they leave and routes the nets that it changes.
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 
@@ -24,6 +23,13 @@ file mkdir $reports
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/8_eco.spef
+
+# The SDC takes the registers' mean clock arrival as the reference of its port budgets when it
+# is read. Read before the SPEF, it took another register, and every output path read about
+# 10 ps better than in the final stage, so the SPEF is read before it and again after it.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/8_eco.spef
+}
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
