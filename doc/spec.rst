@@ -649,6 +649,18 @@ every row's request, ``end_next`` and grant pins are packed into the column
 tile's northwest corner, the read buses take the rest of each edge, and the
 stop bits enter at the west end of the south edge.
 
+Inside the column tile the read crossbar is a grid. Each of the 66 bits that a
+column buffers (start, end and data 0 to 63) has a slice of three cell rows,
+and each column has a stripe of the tile's width. The slot where a slice and a
+stripe cross holds that column's two spare flops of the bit and the selects in
+front of them and of the output flop, and the output flops sit above the
+column's south pins. The read buses therefore enter in bit order. On the west
+edge the twelve copies of one bit (rows 0 to 11) enter at the height of its
+slice, so each copy crosses the tile as one straight trunk, and the valid bits
+enter just below the crossbar. On the north edge the four copies of each bit
+(rows 12 to 15) sit side by side, west to east in the slices' order. The match
+takes a band across the north of the tile above the crossbar.
+
 ================================  ======  ==========================================
 Edge                              Pins    Layers
 ================================  ======  ==========================================
@@ -656,7 +668,7 @@ top, west (``ing_``, ``crd_``)    1392    M4 and M6, 404 um
 top, south (``egr_``)             1088    M5 and M7, under the column tile
 top, north of the west arm (csr)  79      M5 and M7
 row tile, south, to the column    484     M5
-column tile, west, tiles 0 to 2   1452    M4 and M6, 50 um
+column tile, west, tiles 0 to 2   1452    M4 and M6, 104 um
 column tile, north, tile 3        484     M3 and M5
 ================================  ======  ==========================================
 

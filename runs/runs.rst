@@ -71,4 +71,11 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 35   column tile, fence in between          place        -42.6   -3.50   +12.4                      6,836             24_col_crossbar_trials
 35   column tile, clock tree                cts          -60.0   -13.43  +6.9                       7,188             24_col_crossbar_trials
 35   column tile, global route              grt (stop)                                                                24_col_crossbar_trials
+36   column tile, crossbar grid, 3 rows     place        -72.1   -13.73  +15.5                      6,927     56,247  25_col_crossbar_grid
+36   column tile, clock tree                cts          -66.8   -19.84  +7.3                       7,232             25_col_crossbar_grid
+36   column tile, global route              grt (stop)                                                                25_col_crossbar_grid
+36a  column tile, crossbar 8 rows higher    place        -66.2   -14.31  +15.5                      6,912     56,117  25_col_crossbar_grid
+36a  column tile, clock tree                cts          -76.5   -21.41  +7.7                       7,242             25_col_crossbar_grid
+36b  column tile, 3.5 rows, 6 control rows  gpl                                   42,867                              25_col_crossbar_grid
+36d  column tile, 3.5 rows, 1 free row      gpl                                   521,871                             25_col_crossbar_grid
 ===  =====================================  ===========  ======  ======  =======  ========  ======  ========  ======  =========================

@@ -10,6 +10,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 remove_buffers
 
+# Cells that the level places itself
+# They stay fixed while the placer places the rest, and are movable again afterwards.
+set preplaced {}
+if {[info exists preplace]} {
+    lassign $preplace script procedure
+    source $root/$script
+    set preplaced [$procedure $block]
+}
+
 # CI places without timing and routability, and legalises at once, to stay within its
 # time. Its database serves the early sign-off and the floorplan check only.
 if {[info exists ::env(FLOW_CI)]} {
@@ -18,6 +27,10 @@ if {[info exists ::env(FLOW_CI)]} {
 } else {
     global_placement -timing_driven -routability_driven -density $place_density \
         -pad_left 1 -pad_right 1
+}
+
+foreach inst $preplaced {
+    $inst setPlacementStatus PLACED
 }
 
 # Chains by location

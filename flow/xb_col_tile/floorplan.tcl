@@ -20,12 +20,11 @@ source $platform/openRoad/make_tracks.tcl
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # Match fence
-# Left alone, the placer spreads the match over the whole width of the tile, each column's
-# logic next to its output buffer, and the request paths cross the tile several times. The
-# fence holds every cell outside the column buffers beside the request and grant pins. It is
-# made of bands of rows with free rows between them, because the buffers that placement and
-# repair add join no group and must find a place close to the match. It also stops a few um
-# short of the west and north edges, which keeps room for the port buffers of its pins.
+# The match takes a band across the north of the tile, above the crossbar. Left alone, the
+# placer spreads it into the crossbar's rows. The fence is made of bands of rows with free
+# rows between them, because the buffers that placement and repair add join no group and
+# must find a place close to the match. It stops a few um short of the west and north
+# edges, which keeps room for the port buffers of their pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -57,27 +56,49 @@ proc row_pins {row ports} {
     return $pins
 }
 set match_ports {gnt_valid 1 gnt_col 4 end_next 1 req_start 16 req_single 16 req_behind 16}
-set read_ports {rd_valid 1 rd_start 1 rd_end 1 rd_data 64}
 
 # Pins
-# Rows 0 to 11 come from the three row tiles of the west arm and enter on the west edge,
-# row 0 to the north. Rows 12 to 15 come from row tile 3 straight above, on the north edge.
-# The match is one 16x16 block, so its request and grant pins are packed into the
-# northwest corner, where the two edges meet, and the read buses take the rest of each edge.
-set match_span 4.0
-set match_bottom [expr {$core_top - 12 * $match_span}]
+# Rows 0 to 11 come from the three row tiles of the west arm and enter on the west edge.
+# Rows 12 to 15 come from row tile 3 straight above, on the north edge. The match sits in
+# the north of the tile, so the request and grant pins of rows 0 to 11 take the west edge
+# above the crossbar, row 0 to the north, and those of rows 12 to 15 the west end of the
+# north edge.
+source $root/flow/xb_col_tile/crossbar.tcl
+set row_pitch [expr {$row_height / double($dbu)}]
+set crossbar_top [expr {$core_margin + ([lindex $crossbar_rows 1] + 1) * $row_pitch}]
+set match_span [expr {($core_top - $crossbar_top) / 12.0}]
 for {set row 0} {$row < 12} {incr row} {
     set top [expr {$core_top - $row * $match_span}]
     set_io_pin_constraint -pin_names [row_pins $row $match_ports] \
         -region left:[expr {$top - $match_span + 0.1}]-[expr {$top - 0.1}]
 }
 
-set read_top [expr {min($match_bottom, $fence_bottom)}]
-set read_span [expr {($read_top - $core_margin) / 12.0}]
+# The west read buses go in bit order, the twelve rows' copies of a bit at the height of
+# its crossbar slice, so that each copy runs straight across the tile. The valid bits go
+# just below the crossbar, next to the column control.
+set pins {}
 for {set row 0} {$row < 12} {incr row} {
-    set top [expr {$read_top - $row * $read_span}]
-    set_io_pin_constraint -pin_names [row_pins $row $read_ports] \
-        -region left:[expr {$top - $read_span + 0.2}]-[expr {$top - 0.2}]
+    lappend pins "rd_valid\[$row\]"
+}
+set valid_top [expr {$core_margin + [lindex $crossbar_rows 0] * $row_pitch}]
+set_io_pin_constraint -pin_names $pins -region left:[expr {$valid_top - 2.0}]-[expr {$valid_top - 0.1}]
+
+set read_bits {{rd_start 1 0} {rd_end 1 0}}
+for {set bit 0} {$bit < 64} {incr bit} {
+    lappend read_bits [list rd_data 64 $bit]
+}
+set slice 0
+foreach read_bit $read_bits {
+    lassign $read_bit port width bit
+    set pins {}
+    for {set row 0} {$row < 12} {incr row} {
+        lappend pins "$port\[[expr {$row * $width + $bit}]\]"
+    }
+    lassign [crossbar_slice_rows $slice] first last
+    set bottom [expr {$core_margin + $first * $row_pitch}]
+    set top [expr {$core_margin + ($last + 1) * $row_pitch}]
+    set_io_pin_constraint -pin_names $pins -region left:[expr {$bottom + 0.02}]-[expr {$top - 0.02}]
+    incr slice
 }
 
 set north_match_span 7.0
@@ -88,12 +109,19 @@ for {set row 12} {$row < 16} {incr row} {
         -region top:[expr {$left + 0.1}]-[expr {$left + $north_match_span - 0.1}]
 }
 
-set north_read_left [expr {max($north_match_right, $fence_right)}]
-set north_read_span [expr {($core_right - $north_read_left) / 4.0}]
-for {set row 12} {$row < 16} {incr row} {
-    set left [expr {$north_read_left + ($row - 12) * $north_read_span}]
-    set_io_pin_constraint -group -order -pin_names [row_pins $row $read_ports] \
-        -region top:[expr {$left + 0.2}]-[expr {$left + $north_read_span - 0.2}]
+# The north read buses also go in bit order, west to east as the slices go up.
+set north_bits [concat {{rd_valid 1 0}} $read_bits]
+set north_read_left [expr {$north_match_right + 1.0}]
+set north_bit_span [expr {($core_right - $north_read_left) / [llength $north_bits]}]
+set left $north_read_left
+foreach read_bit $north_bits {
+    lassign $read_bit port width bit
+    set pins {}
+    for {set row 12} {$row < 16} {incr row} {
+        lappend pins "$port\[[expr {$row * $width + $bit}]\]"
+    }
+    set_io_pin_constraint -pin_names $pins -region top:[expr {$left + 0.02}]-[expr {$left + $north_bit_span - 0.02}]
+    set left [expr {$left + $north_bit_span}]
 }
 
 # Each column leaves on the south edge, column 0 to the west, into the egress stage below.

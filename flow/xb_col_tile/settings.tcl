@@ -13,10 +13,17 @@ set die_height 113.40
 set core_margin 1.08
 set target_utilisation 50
 
-# Match fence at the northwest corner: left, bottom, right and top in um, then the rows of
-# each band and the free rows between bands
-set match_fence {6.048 50.22 69.984 107.48}
-set match_fence_rows 8
+# Read crossbar: x range of the sixteen column stripes in um, its first and last row, the
+# rows of each bit's slice, and the first and last row of the output flops
+set crossbar_x {7.02 124.2}
+set crossbar_rows {24 247}
+set crossbar_slice_height 3.4
+set crossbar_output_rows {4 23}
+
+# Match fence above the crossbar: left, bottom, right and top in um, then the rows of each
+# band and the free rows between bands
+set match_fence {6.048 71.82 122.04 109.89}
+set match_fence_rows 9
 set match_fence_gap 2
 
 # Placement and scan
@@ -25,3 +32,6 @@ set place_density 0.58
 set slvt_share 0.23
 set scan_chains 4
 set scan_first_chain 0
+
+# Cells placed ahead of global placement: script and procedure
+set preplace {flow/xb_col_tile/crossbar.tcl crossbar_place}

@@ -1,0 +1,112 @@
+Runs 36 and 37: column tile, read crossbar placed as a grid
+===========================================================
+
+Runs 31 to 35 left the read crossbar to the global placer, and its wire kept the column
+tile's detailed route from converging. From run 36 the tile places the crossbar itself
+(``flow/xb_col_tile/crossbar.tcl``, called from the global placement stage through the
+level's ``preplace`` setting) and the placer places the rest around it.
+
+Change
+------
+
+Each of the 66 bits that a column buffers (start, end and data 0 to 63) gets a slice of
+cell rows across the tile, and each column a stripe of 7.32 um between x = 7.02 and
+124.2 um. The slot where slice and stripe cross holds that column's two spare flops of the
+bit and every cell in front of them and of the output flop whose output drives at most
+four pins, on average 22 cells and 3.0 um2. The select lines, which drive all 66 bits,
+are left to the placer. Cells are packed an equal share to each row of the slot, spread
+along the row and clear of the taps. Each column's 67 output flops are packed the same
+way above its south pins, in pin order. All of them are fixed during global placement and
+movable again from then on.
+
+The pins follow the grid. The twelve west copies of a bit (rows 0 to 11) enter at the
+height of its slice, the four north copies (rows 12 to 15) side by side in slice order,
+and the valid bits just below the crossbar. The request and grant pins of rows 0 to 11
+take the west edge above the crossbar. The match fence became a band of rows across the
+tile above the crossbar (x 6.05 to 122.04 um), in bands of eight rows with two free rows
+between them.
+
+The tile's global route now derates M3 to M6 by the kit's 0.25 and M2 by 0.5. Run 31
+derated M3 and M5 by only 0.1, like the row tile, and its global route without overflow
+gave a detailed route that did not converge.
+
+The row tile's global placement was rerun with the new stage script, and its database
+came out identical byte for byte, so nothing after it in the row tile was rerun.
+
+Run 36
+------
+
+Run 36 used three rows a slice (rows 28 to 225, y 8.64 to 62.10 um), the output flops in
+rows 4 to 27 and the fence from y 66.42 to 107.48 um (15 bands, 3,758 um2). Run 36a,
+in a separate build, had the crossbar eight rows higher, which crowded its top rows with
+the columns' control cells (77% in 8 um bins) and was stopped in its global route.
+
+=====================  ============  ============  ============
+Column tile            run 29        run 36        run 36a
+=====================  ============  ============  ============
+Placement WNS          -53.4 ps      -72.1 ps      -66.2 ps
+Placement TNS          -4.00 ns      -13.73 ns     -14.31 ns
+Clock tree WNS         -35.7 ps      -66.8 ps      -76.5 ps
+Clock tree TNS         -4.00 ns      -19.84 ns     -21.41 ns
+Clock tree hold        +6.0 ps       +7.3 ps       +7.7 ps
+Area after the tree    7,268 um2     7,232 um2     7,242 um2
+=====================  ============  ============  ============
+
+The failing endpoints after the tree are the match's (``issue_map`` 255 endpoints and
+-11.0 ns, ``owned_map`` 254 and -9.0 ns, ``gnt_col_n`` 64 and -4.2 ns), from the request
+inputs across a match now 116 um wide instead of 64 um, and 97 ``col_data`` outputs by
+6 ps on average.
+
+Run 36's global route cleared overflow for 33 extra rounds without finishing, and was
+stopped. A two-round global route of its clock-tree database, read for where the
+overflow lies, gave:
+
+=====  ========  =======  ========
+Layer  Resource  Usage    Overflow
+=====  ========  =======  ========
+M2     240,407   82.8%    8,870
+M3     488,343   69.2%    78
+M4     375,081   84.1%    14,856
+M5     360,292   49.7%    29
+M6     229,620   78.9%    2,464
+Total  1,693,743 71.6%    26,297
+=====  ========  =======  ========
+
+Wirelength was 838,035 um, against 863,509 um in run 33. Nearly all overflow is
+horizontal and spread evenly over the crossbar, about 300 to 400 a 8 um bin, with 150 to
+230 a bin in the west half of the match. A slice of three rows (0.81 um) carries the 16
+row trunks of its bit, the slot's own nets, and the jogs from each column's select lines
+into its 16 gates, and that is more than the derated M2, M4 and M6 tracks of 0.81 um.
+
+Slice height and match area
+---------------------------
+
+The same two-round global route on the global placement of three layouts (run 36 itself
+gave 27,770 there):
+
+=============================  ==========  ==========  ==========
+Layout                         run 36      run 36b     run 36d
+=============================  ==========  ==========  ==========
+Rows a slice                   3           3.5         3.5
+Fence bands, area              15, 3,758   14, 3,508   16, 4,009
+Free rows between bands        2           2           1
+Control rows over crossbar     16          6           6
+Overflow                       27,770      42,867      521,871
+Wirelength                     821,177 um  857,864 um  1,354,328 um
+=============================  ==========  ==========  ==========
+
+With 3.5 rows a slice, run 36b's crossbar below y = 40 um fell to 10 to 80 overflow a bin,
+from about 300. Its top rows and the match overflowed more (400 to 800 a bin), because the
+columns' control cells had six rows above the crossbar instead of 16 and spilled into it,
+and the match had 7% less band area. Run 36d's single free rows left the match's repair
+buffers no room, and its placement spread the match over the tile (half as much wire
+again). Neither was taken further.
+
+Run 37 therefore keeps most of the crossbar's relief and the match's area: 3.4 rows a slice
+(rows 24 to 247), output flops in rows 4 to 23, 14 control rows, and a fence of 13 bands of
+nine rows with two free rows between them from y 71.82 to 109.89 um (3,664 um2).
+
+Not done
+--------
+
+Run 36 was not routed in detail, and no view of it went to the top.
