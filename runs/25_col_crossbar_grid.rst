@@ -106,7 +106,29 @@ Run 37 therefore keeps most of the crossbar's relief and the match's area: 3.4 r
 (rows 24 to 247), output flops in rows 4 to 23, 14 control rows, and a fence of 13 bands of
 nine rows with two free rows between them from y 71.82 to 109.89 um (3,664 um2).
 
+Top on run 36's views (run 38, trial)
+-------------------------------------
+
+Views written from run 36's clock-tree database with placement parasitics (one session a
+corner) took the top through global route in a separate build, with the row tile's views
+of run 25, to see what the column tile's new pin order does there.
+
+==========================  ================================
+Top, trial                  run 38
+==========================  ================================
+Placement WNS               +36.0 ps
+Clock tree WNS / TNS        -28.9 ps / -0.13 ns, hold +6.1 ps
+Global route WNS / TNS      -110.5 ps / -1.62 ns, hold -37.0
+Overflow after ten rounds   37,139 (M6 21,732, M4 5,665)
+==========================  ================================
+
+About 14,000 of the overflow lies in the south strip under the column tile
+(x 140 to 220 um), about 2,400 at the corner of the statistics block's notch, where the
+west arm's buses turn toward the column tile, and about 650 in the channel between the
+arm and the column tile. Run 32 was routed at other settings (density 0.80, no output
+buffers), so the two do not compare directly.
+
 Not done
 --------
 
-Run 36 was not routed in detail, and no view of it went to the top.
+Runs 36 and 37 were not routed in detail. The top's trial was not routed in detail either.
