@@ -209,8 +209,10 @@ from the first synthesis, floorplan and routing, and are still open.
        three iterations. Each row's read bus reaches all sixteen column
        buffers, which placement spreads over the whole tile.
      - serious
-     - None yet. A wider match fence moved the congestion into the crossbar
-       and was withdrawn. Read pins in bit order line each bit's sixteen
-       column muxes up in height, but only with the fence lifted off the
-       column buffers, and a lifted fence of the same area spreads the match.
-     - runs 31, 33 and 34 of the column tile
+     - In progress. The read crossbar is placed as a grid of slots, one for
+       each column and bit, with the read pins in slice order and the match in
+       a fenced band above it, so that each row's copy of a bit runs straight
+       across the tile. With three rows a slice the crossbar still overflows
+       horizontally at global route, and a wider slice takes room from the
+       match and from the columns' control cells. Not resolved.
+     - runs 31, 33 to 36 of the column tile

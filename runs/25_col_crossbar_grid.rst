@@ -102,9 +102,35 @@ and the match had 7% less band area. Run 36d's single free rows left the match's
 buffers no room, and its placement spread the match over the tile (half as much wire
 again). Neither was taken further.
 
-Run 37 therefore keeps most of the crossbar's relief and the match's area: 3.4 rows a slice
-(rows 24 to 247), output flops in rows 4 to 23, 14 control rows, and a fence of 13 bands of
-nine rows with two free rows between them from y 71.82 to 109.89 um (3,664 um2).
+Run 37: 3.4 rows a slice
+------------------------
+
+Run 37 tried to keep most of the crossbar's relief and the match's area: 3.4 rows a slice
+(rows 24 to 247), output flops in rows 4 to 23, 14 control rows, and the fence from
+y 71.82 to 109.89 um. Three forms were placed:
+
+=====  =========================  ========  ===================  ============
+Run    Fence bands                Density   HPWL at global       Overflow
+=====  =========================  ========  ===================  ============
+37     13 of nine rows, 3,664     0.58      1,553,267 legalised  1,254,946
+37b    10 of twelve rows, 3,758   0.58      1,721,158            not run
+37c    10 of twelve rows, 3,758   0.65      652,689              57,597
+=====  =========================  ========  ===================  ============
+
+HPWL is summed over the signal nets from the cells' positions, and overflow is the same
+two-round global route on the global placement. In runs 37 and 37b the placer's top-level
+region (the columns' control cells and the buffers that timing-driven placement keeps,
+about 2,640 cells) went from 0.67 to 1.73 million um of wire in its last 40 iterations,
+as it pushed its overflow from 0.23 to 0.10, and the column control cells ended far from
+their stripes. Run 36d shows the same. At a density of 0.65 (run 37c) the region stayed
+in place, and the crossbar's body below y = 48 um came out nearly clean again (10 to 80
+a bin), but the match band and the top of the crossbar overflowed by 300 to 650 a bin,
+most of it on nets of the buffers that timing-driven placement had kept in the match.
+
+So a wider slice clears the crossbar, and every layout tried so far then overloads the
+match band above it. The match's one-cycle loop spans the band's 116 um width, and its
+request and grant wires meet the columns' control there. Run 36's settings stay
+committed, and the match's own layout is the next thing to change.
 
 Top on run 36's views (run 38, trial)
 -------------------------------------
@@ -131,4 +157,5 @@ buffers), so the two do not compare directly.
 Not done
 --------
 
-Runs 36 and 37 were not routed in detail. The top's trial was not routed in detail either.
+Runs 36 and 37 were not routed in detail, and run 36's global route was stopped. The top's
+trial was not routed in detail either.

@@ -16,14 +16,14 @@ set target_utilisation 50
 # Read crossbar: x range of the sixteen column stripes in um, its first and last row, the
 # rows of each bit's slice, and the first and last row of the output flops
 set crossbar_x {7.02 124.2}
-set crossbar_rows {24 247}
-set crossbar_slice_height 3.4
-set crossbar_output_rows {4 23}
+set crossbar_rows {28 225}
+set crossbar_slice_height 3
+set crossbar_output_rows {4 27}
 
 # Match fence above the crossbar: left, bottom, right and top in um, then the rows of each
 # band and the free rows between bands
-set match_fence {6.048 71.82 122.04 109.89}
-set match_fence_rows 9
+set match_fence {6.048 66.42 122.04 107.48}
+set match_fence_rows 8
 set match_fence_gap 2
 
 # Placement and scan
