@@ -132,6 +132,19 @@ match band above it. The match's one-cycle loop spans the band's 116 um width, a
 request and grant wires meet the columns' control there. Run 36's settings stay
 committed, and the match's own layout is the next thing to change.
 
+M2 derating
+-----------
+
+The project derates M2 by 0.5 for the cells' pin access and rails, where the kit's flow
+derates every layer by 0.25. A slice of three rows has about 19 usable M2 tracks, 17 on
+M4 and 13 on M6, some 48 in all, against about 31 that its trunks, slot nets and select
+jogs need, and the 0.5 derating leaves the global router about 32. The same two-round
+global route of run 36's clock-tree database with M2 at 0.25 left 5,140 overflow (M2
+72.4%, M4 72.9%, M6 70.9%) against 26,297, and 8,258 on run 36a's. A full global route of
+run 36 with M2 at 0.25, in a separate build at four threads, was still clearing overflow
+after 32 rounds when this record was written. Whether the detailed router can use that
+much of M2 over the crossbar is not known, and the project's setting stays at 0.5.
+
 Top on run 36's views (run 38, trial)
 -------------------------------------
 

@@ -83,4 +83,5 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 38   top, views of run 36 (trial)           place        +36.0   0.0     -6.1                       95,421            25_col_crossbar_grid
 38   top, clock tree                        cts          -28.9   -0.13   +6.1                       95,863            25_col_crossbar_grid
 38   top, global route, ten rounds          grt          -110.5  -1.62   -37.0    37,139                              25_col_crossbar_grid
+25   row tile, routed ECO stage             final        -40.3   -0.20   +2.1               5       10,371    57,006  26_row_tile_eco_routes
 ===  =====================================  ===========  ======  ======  =======  ========  ======  ========  ======  =========================

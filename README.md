@@ -11,7 +11,7 @@ outline around the chip's statistics block.
 
 ![Top placement, run 17](runs/chervil_xb_placement.png)
 
-![Row tile routed, run 25 with the ECO stage: M4 blue, M5 orange](runs/xb_row_tile_routed.png)
+![Row tile routed, run 25 with the routed ECO stage: M4 blue, M5 orange](runs/xb_row_tile_routed.png)
 
 The pictures in runs/ are written by `make picture-LEVEL` (scripts/layout_picture.py) from the placed databases, and by `make picture-routed-LEVEL` (scripts/gds_picture.py) from a routed level's GDS.
 
@@ -41,17 +41,17 @@ rest on the kit's typical-only macro views and are estimates.
 | Placed setup slack, row tile | no worse than -59 ps | -68.0 ps placed (TNS -0.44 ns), -42.7 ps after the clock tree, -73.1 ps after global route (open) | runs/17_tile_routes.rst, run 25 |
 | Placed setup slack, column tile | no worse than -59 ps | -53.4 ps placed (TNS -4.00 ns, hold +6.1 ps), -35.7 ps after the clock tree | runs/18_col_tile_fence.rst, run 29 |
 | Placed setup slack, top | no worse than -59 ps | +2.0 ps (against the placed tiles' views of runs 16 and 13) | runs/12_top_placement.rst, run 17 |
-| Routed setup slack, row tile | no worse than 0 at sign-off | -61.4 ps (SS, outputs), -38.5 ps (FF); setup TNS -0.77 ns after the ECO stage (-1.38 ns before); hold +1.0 ps | runs/23_row_tile_signoff.rst, run 25 |
-| Utilisation at placement | 52% row tile, 50% column tile | 52.5%, 50.3% | runs 25 and 29 |
+| Routed setup slack, row tile | no worse than 0 at sign-off | -40.3 ps (SS, request outputs, 37 of 548 outputs), -6.8 ps (TT), FF met; register setup met; hold +2.1 ps | runs/26_row_tile_eco_routes.rst, run 25 with the routed ECO stage |
+| Utilisation at placement | 52% row tile, 50% column tile | 52.5%, 50.3% (51% in run 36) | runs 25, 29 and 36 |
 | Top channels | at most 12 um | 9.99 to 11.90 um, and 12.07 um at the west arm's north strip (open) | `scripts/check_channels.tcl` on run 17 |
-| SLVT share of cells | at most 25% | row tile 19.9% routed with the ECO stage, column tile 23.0%, top 1.7% | runs 25, 21 and 17 |
+| SLVT share of cells | at most 25% | row tile 20.2% routed with the ECO stage, column tile 23.0%, top 1.7% | runs 25, 36 and 17 |
 | Outline | L around the statistics block in the northeast quarter | notch of 137.2 x 213.0 um where the quarter is 137.2 x 257.7 um (open) | doc/spec.rst, Floorplan |
 | Cells at synthesis | estimates 21,000 row tile, 23,000 column tile, 10,000 top | 54,577, 48,207, 8,960 | the synthesis of runs 13, 11 and 15 (runs/09_pool_depth.rst) |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100%, one unreachable case excluded | `signoff run signoff/chervil_xb.toml --only coverage` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
-| Global route overflow | none | row tile 0, setup -73.1 ps after repair (run 25); column tile 0 after 15 extra rounds, setup -109.1 ps (run 31); top about 6,200 after ten rounds on interim views (run 32, open) | runs/17_tile_routes.rst, runs/20_col_tile_global_route.rst, runs/21_top_trial.rst |
-| Whole sign-off, row tile | SIGNOFF PASS | OPEN: 24 checks pass (drc, lvs, equiv, gatesim, power, mutants, record among them); open and listed in signoff/pending: slack (-61.4 ps output setup at SS on the read bus and request outputs, register setup and hold met), electrical (22 slew misses at SS, 43 at FF), routing (6 router violations at register-file pins), ir (1.83% and 1.93% against 1.5%) | runs/23_row_tile_signoff.rst, run 25 with the ECO stage |
-| Whole sign-off, column tile and top | SIGNOFF PASS | not run: the column tile's detailed route did not converge (23,300 violations after three iterations, run 31), and the top waits for its views | runs/22_col_tile_wide_fence.rst |
+| Global route overflow | none | row tile 0, setup -73.1 ps after repair (run 25); column tile with the crossbar grid still clearing overflow after 33 rounds and stopped (run 36, open); top 37,139 after ten rounds on run 36's interim views (run 38, open) | runs/17_tile_routes.rst, runs/25_col_crossbar_grid.rst |
+| Whole sign-off, row tile | SIGNOFF PASS | OPEN: 23 checks pass (drc, lvs, equiv, gatesim, power, mutants among them); open and listed in signoff/pending: slack (-40.3 ps at SS and -6.8 ps at TT on request outputs, register setup and hold met), electrical (2 pins at 320.1 ps at FF), routing (5 router violations at payload-bank pins), ir (1.83% and 1.93% against 1.5%) | runs/26_row_tile_eco_routes.rst, run 25 with the routed ECO stage |
+| Whole sign-off, column tile and top | SIGNOFF PASS | not run: the column tile is not routed in detail (run 31 did not converge, and run 36's global route did not finish), and the top waits for its views | runs/22_col_tile_wide_fence.rst, runs/25_col_crossbar_grid.rst |
 | Top clock tree against the tiles | within 30 ps | -5.2 to +4.8 ps (SS), -4.5 to +7.3 ps (FF), on the placed top of run 17 | runs/19_top_clock_tree.rst, run 27 |
 
 
@@ -66,37 +66,40 @@ base revision. `signoff run --only lock,design,bench` passes at every level, and
 mutants and coverage pass at the top.
 
 The project's stages go from synthesis through placement, clock tree, global and
-detailed routing, an ECO stage of Vt swaps, fill, GDS and the tiles' views. The row tile
-is routed and has been through the whole sign-off (run 25, `SIGNOFF OPEN` with four
-checks open); the design is not signed off.
+detailed routing, an ECO stage (Vt swaps, then slew and setup repair with new routes for
+what changed), fill, GDS and the tiles' views. The row tile is routed and has been through
+the whole sign-off (run 25 with the routed ECO stage, `SIGNOFF OPEN` with four checks
+open); the design is not signed off.
 
 Open, and listed in [signoff/pending](signoff/pending):
 
-- The row tile misses setup at its outputs by 61.4 ps at SS (the read bus from the
-  payload banks and the request outputs), keeps six router violations at register-file
-  pins, drops 1.83% and 1.93% on its supplies against 1.5%, and has 22 slew misses at
-  SS. The ECO stage swaps Vt only. The worst path's cells are SLVT already, so it
-  needs sizing, buffering or a routing ECO, and the drop needs more M5 supply pins
-  at the north edge.
-- The column tile is wire-bound. Its global route takes 72% of M2 and 66 to 68% of M3
-  and M4 (the row tile takes 36% overall), and its detailed route did not converge
-  (run 31). A wider match fence made global routing worse (run 33) and was withdrawn.
-  Read pins in bit order cut the crossbar's own wire by about 16%, but the lifted
-  fence that they need spread the match (run 34, -477.2 ps at global route), and a
-  fence in between still needed more rerouting rounds than run 31 (run 35), so the
-  committed floorplan is still run 31's.
-- The top waits for the column tile's views. On interim views it leaves about 6,200
-  overflow after ten rerouting rounds (run 32), most of it on M6 where the tiles' buses
-  turn east.
+- The row tile misses setup at its request outputs by 40.3 ps at SS and 6.8 ps at TT.
+  Row 1's request flops sit about 35 um from their ports, so the flops would have to
+  move, with their clock leaf, which the ECO stage does not do. Five router violations
+  at payload-bank pins came back when their nets were routed again and need a change of
+  pin access. Two scan-enable pins are at 320.1 ps against the 320 ps slew limit at FF.
+  The supplies drop 1.83% and 1.93% against 1.5%, which needs more M5 supply pins at the
+  north edge and reruns the tile from its grid.
+- The column tile is wire-bound. From run 36 its read crossbar is placed as a grid of
+  slots, one for each column and bit, with the read pins in slice order and the match
+  in a fenced band above (runs/25_col_crossbar_grid.rst). With three rows a slice the
+  crossbar still overflows horizontally at global route (run 36, stopped after 33
+  rounds). Wider slices clear the crossbar's body at global placement but overload the
+  match band (runs 36b and 37c), so the match's own layout is the next change. A global
+  route of run 36 with M2 derated by the kit's 0.25 instead of 0.5 left 5,140 overflow
+  after two rounds against 26,297, and is the other lead.
+- The top waits for the column tile's views. On run 36's interim views it leaves 37,139
+  overflow after ten rerouting rounds (run 38), most of it in the south strip under the
+  column tile.
 - The west arm's north strip came out 12.07 um wide on run 17. The strips are now
   11.8 um, which leaves 11.94 um there once the top is placed again.
 - The column tile is 0.72 of the row tile's height, so the L outline leaves the
   statistics block 213.0 um of the 257.7 um that its quarter needs (design review
   finding f).
 - Flat timing has run only on placed or clock-tree databases, because only the row
-  tile has a final database. On that database the SLVT share (19.9%) and utilisation
-  (54.2%) pass, the scan flush passes on all four chains, and the register files'
-  clock pins arrive 59.0 ps from the registers' mean at SS, 0.2 ps over the bar.
+  tile has a final database. On that database the SLVT share (20.2%) and utilisation
+  (54.4%) pass, the scan flush passes on all four chains, and the register files'
+  clock pins arrive 59.4 ps from the registers' mean at SS, 0.6 ps over the bar.
 - Three mutants survive in the row tile's draw (run 23 left eight). Mutant 7 (the
   write-data clock gate's test enable held on) and mutant 104 (a link bank's read enable
   held on, control logic) change nothing at any tile port. Mutant 105 (``rd_start``
