@@ -13,6 +13,8 @@ outline around the chip's statistics block.
 
 ![Row tile routed, run 25 with the routed ECO stage: M4 blue, M5 orange](runs/xb_row_tile_routed.png)
 
+![Column tile placed, run 36: the match's fenced band above the read crossbar's grid](runs/xb_col_tile_placement.png)
+
 The pictures in runs/ are written by `make picture-LEVEL` (scripts/layout_picture.py) from the placed databases, and by `make picture-routed-LEVEL` (scripts/gds_picture.py) from a routed level's GDS.
 
 The design is specified in [doc/spec.rst](doc/spec.rst) and at its ports and
