@@ -105,8 +105,9 @@ Open, and listed in [signoff/pending](signoff/pending):
 - Three mutants survive in the row tile's draw (run 23 left eight). Mutant 7 (the
   write-data clock gate's test enable held on) and mutant 104 (a link bank's read enable
   held on, control logic) change nothing at any tile port. Mutant 105 (``rd_start``
-  loaded while ``rd_valid`` is low, control logic) changes the row tile's read bus but
-  nothing that the column tile passes on, so only a tile-level bench could see it. The
+  loaded while ``rd_valid`` is low, control logic) changes the row tile's read bus only
+  while ``rd_valid`` is low, where the interface leaves ``rd_start`` and ``rd_end``
+  unspecified, and nothing that the column tile passes on. The
   top's draw keeps one survivor (payload bank 0 read on a bank-1 entry), which changes no port.
 - The empty-queue floor (the ECO revision) is not started; the row tile carries its
   spare gates beside the credit-mask flops.
