@@ -142,7 +142,7 @@ jogs need, and the 0.5 derating leaves the global router about 32. The same two-
 global route of run 36's clock-tree database with M2 at 0.25 left 5,140 overflow (M2
 72.4%, M4 72.9%, M6 70.9%) against 26,297, and 8,258 on run 36a's. A full global route of
 run 36 with M2 at 0.25, in a separate build at four threads, was still clearing overflow
-after 32 rounds when this record was written. Whether the detailed router can use that
+after 45 rounds (about 2.5 minutes a round by then) and was stopped. Whether the detailed router can use that
 much of M2 over the crossbar is not known, and the project's setting stays at 0.5.
 
 Top on run 36's views (run 38, trial)

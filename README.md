@@ -87,9 +87,10 @@ Open, and listed in [signoff/pending](signoff/pending):
   in a fenced band above (runs/25_col_crossbar_grid.rst). With three rows a slice the
   crossbar still overflows horizontally at global route (run 36, stopped after 33
   rounds). Wider slices clear the crossbar's body at global placement but overload the
-  match band (runs 36b and 37c), so the match's own layout is the next change. A global
-  route of run 36 with M2 derated by the kit's 0.25 instead of 0.5 left 5,140 overflow
-  after two rounds against 26,297, and is the other lead.
+  match band (runs 36b and 37c), so the match's own layout is the next change. With M2
+  derated by the kit's 0.25 instead of 0.5, run 36's global route left 5,140 overflow
+  after two rounds against 26,297, but a full route was still clearing overflow after
+  45 rounds and was stopped.
 - The top waits for the column tile's views. On run 36's interim views it leaves 37,139
   overflow after ten rerouting rounds (run 38), most of it in the south strip under the
   column tile.
