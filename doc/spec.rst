@@ -661,6 +661,12 @@ enter just below the crossbar. On the north edge the four copies of each bit
 (rows 12 to 15) sit side by side, west to east in the slices' order. The match
 takes a band across the north of the tile above the crossbar.
 
+Within a slot the cells go west to east in the order of the read bus rows that
+they select, and the spare flops and the last selects sit in the middle. A gate
+for row 5 of a column thus sits at the same x in all 66 slices, under that
+column's select lines for row 5, so the select wires run straight down the
+stripe and the slot's own wires stay short.
+
 ================================  ======  ==========================================
 Edge                              Pins    Layers
 ================================  ======  ==========================================

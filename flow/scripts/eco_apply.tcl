@@ -64,12 +64,17 @@ proc eco_report {tag} {
 eco_report before
 
 # Global router as at global route
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.1
-set_global_routing_layer_adjustment M4 0.2
-set_global_routing_layer_adjustment M5 0.1
-if {$top_layer ne "M5"} {
-    set_global_routing_layer_adjustment M6-$top_layer 0.2
+# The column tile's global route has its own layer adjustments.
+if {$level eq "xb_col_tile"} {
+    set_global_routing_layer_adjustment M2-$top_layer 0.25
+} else {
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3 0.1
+    set_global_routing_layer_adjustment M4 0.2
+    set_global_routing_layer_adjustment M5 0.1
+    if {$top_layer ne "M5"} {
+        set_global_routing_layer_adjustment M6-$top_layer 0.2
+    }
 }
 set tech [$db getTech]
 set above [[$tech findRoutingLayer [expr {[[$tech findLayer $top_layer] getRoutingLevel] + 1}]] getName]

@@ -110,18 +110,111 @@ proc crossbar_slots {block} {
     return $slots
 }
 
-# Packs cells into the rows of one slot, an equal share in each row, spread evenly along
-# the row and clear of the taps, and fixes them
-proc crossbar_pack {name insts slot_left slot_right first last rows_var taps_var} {
+# Read bus row that a net carries, through buffers back to its port, or -1
+proc crossbar_bus_row {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            set port [$bterm getName]
+            if {[regexp {^rd_data\[([0-9]+)\]$} $port -> bit]} {
+                return [expr {$bit / 64}]
+            }
+            if {[regexp {^rd_(start|end|valid)\[([0-9]+)\]$} $port -> kind row]} {
+                return $row
+            }
+            return -1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return -1
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return -1
+        }
+    }
+    return -1
+}
+
+# Slot cells in order of the read bus rows that they select. A gate takes the mean row of
+# its read bus inputs, and the rest the mean of the slot cells that drive them, so that
+# each row's gates line up in every slice under that row's select lines and the select
+# wires run straight down the stripe.
+proc crossbar_order {insts} {
+    array set key {}
+    foreach inst $insts {
+        set member([$inst getName]) 1
+    }
+    foreach inst [lreverse $insts] {
+        set rows {}
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                continue
+            }
+            set net [$input getNet]
+            set row [crossbar_bus_row $net]
+            if {$row >= 0} {
+                lappend rows $row
+                continue
+            }
+            foreach driver [$net getITerms] {
+                set name [[$driver getInst] getName]
+                if {[$driver isOutputSignal] && [info exists key($name)]} {
+                    lappend rows $key($name)
+                }
+            }
+        }
+        set key([$inst getName]) [expr {[llength $rows] ? [tcl::mathop::+ {*}$rows] / double([llength $rows]) : 7.5}]
+    }
+    return [lsort -real -command [list apply {{keys a b} {
+        set ka [dict get $keys [$a getName]]
+        set kb [dict get $keys [$b getName]]
+        expr {$ka < $kb ? -1 : ($ka > $kb ? 1 : 0)}
+    }} [array get key]] $insts]
+}
+
+# Packs cells into the rows of one slot, spread evenly along each row and clear of the taps,
+# and fixes them. In order mode the cells go in turn to the row with the least cell width,
+# which keeps their order along x in every row; otherwise each row takes an equal share in
+# list order.
+proc crossbar_pack {name insts slot_left slot_right first last rows_var taps_var {ordered 0}} {
     upvar $rows_var rows $taps_var taps
     set site_width [[[lindex $rows 0 1] getSite] getWidth]
     set count [llength $insts]
     set row_count [expr {$last - $first + 1}]
+    array unset row_cells
+    array unset row_width
+    for {set row $first} {$row <= $last} {incr row} {
+        set row_cells($row) {}
+        set row_width($row) 0
+    }
     set index 0
     for {set row $first} {$row <= $last} {incr row} {
         set share [expr {$count * ($row - $first + 1) / $row_count - $count * ($row - $first) / $row_count}]
-        set cells [lrange $insts $index [expr {$index + $share - 1}]]
+        if {!$ordered} {
+            set row_cells($row) [lrange $insts $index [expr {$index + $share - 1}]]
+        }
         incr index $share
+    }
+    if {$ordered} {
+        foreach inst $insts {
+            set best $first
+            for {set row $first} {$row <= $last} {incr row} {
+                if {$row_width($row) < $row_width($best)} {
+                    set best $row
+                }
+            }
+            lappend row_cells($best) $inst
+            incr row_width($best) [[$inst getMaster] getWidth]
+        }
+    }
+    for {set row $first} {$row <= $last} {incr row} {
+        set cells $row_cells($row)
+        set share [llength $cells]
         if {$share == 0} {
             continue
         }
@@ -209,7 +302,7 @@ proc crossbar_place {block} {
         lassign $key column slice
         set slot_left [expr {$core_left + int(ceil(($left + $column * $stripe - $core_left) / $site_width)) * $site_width}]
         set slot_right [expr {$core_left + int(floor(($left + ($column + 1) * $stripe - $core_left) / $site_width)) * $site_width}]
-        crossbar_pack $key $insts $slot_left $slot_right {*}[crossbar_slice_rows $slice] rows taps
+        crossbar_pack $key [crossbar_order $insts] $slot_left $slot_right {*}[crossbar_slice_rows $slice] rows taps 1
         lappend placed {*}$insts
     }
 

@@ -21,13 +21,12 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
 # Layer adjustments
-# M2 keeps half of its tracks for the cells' pin access, and the layers above take the
-# kit's 0.25. With 0.1 on M3 and M5, as the row tile has for its register-file channels, a
-# global route without overflow (run 31) gave a detailed route that did not converge. The
-# layer above the top gets zero capacity, so that the top layer can turn over the tile's
-# edge.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-$top_layer 0.25
+# Every layer takes the kit's 0.25. With 0.1 on M3 and M5, as the row tile has for its
+# register-file channels, a global route without overflow (run 31) gave a detailed route
+# that did not converge, and with M2 at 0.5 the read crossbar's slices overflowed (run 36).
+# The layer above the top gets zero capacity, so that the top layer can turn over the
+# tile's edge.
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 set tech [[ord::get_db] getTech]
 set above [[$tech findRoutingLayer [expr {[[$tech findLayer $top_layer] getRoutingLevel] + 1}]] getName]
 set_routing_layers -signal M2-$above -clock M4-$above
