@@ -39,7 +39,11 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-global_route -congestion_iterations 100 -congestion_report_file $reports/7_grt_congestion.rpt -verbose
+# The last overflow, one track here and there, clears slowly: run 39 had not ended it after
+# 54 rounds of about two minutes. The route stops after 40 rounds, and the detailed router
+# takes what is left.
+global_route -congestion_iterations 40 -allow_congestion \
+    -congestion_report_file $reports/7_grt_congestion.rpt -verbose
 
 global_connect
 write_stage $build/7_grt.odb
