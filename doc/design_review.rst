@@ -214,5 +214,9 @@ from the first synthesis, floorplan and routing, and are still open.
        a fenced band above it, so that each row's copy of a bit runs straight
        across the tile. With three rows a slice the crossbar still overflows
        horizontally at global route, and a wider slice takes room from the
-       match and from the columns' control cells. Not resolved.
-     - runs 31, 33 to 36 of the column tile
+       match and from the columns' control cells. From run 39 each slot's
+       cells go in the order of the read-bus rows that they select, which
+       halves the overflow at global placement, and the global route stops
+       after 12 rounds with 182 gcell edges over. Not resolved until the
+       detailed route converges.
+     - runs 31, 33 to 36 and 39 of the column tile

@@ -78,10 +78,14 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 36a  column tile, clock tree                cts          -76.5   -21.41  +7.7                       7,242             25_col_crossbar_grid
 36b  column tile, 3.5 rows, 6 control rows  gpl                                   42,867                              25_col_crossbar_grid
 36d  column tile, 3.5 rows, 1 free row      gpl                                   521,871                             25_col_crossbar_grid
-37   column tile, 3.4 rows, 9-row bands     place (stop)                                                                      25_col_crossbar_grid
+37   column tile, 3.4 rows, 9-row bands     place, stop                                                               25_col_crossbar_grid
 37c  column tile, 3.4 rows, density 0.65    gpl                                   57,597                              25_col_crossbar_grid
 38   top, views of run 36 (trial)           place        +36.0   0.0     -6.1                       95,421            25_col_crossbar_grid
 38   top, clock tree                        cts          -28.9   -0.13   +6.1                       95,863            25_col_crossbar_grid
 38   top, global route, ten rounds          grt          -110.5  -1.62   -37.0    37,139                              25_col_crossbar_grid
 25   row tile, routed ECO stage             final        -40.3   -0.20   +2.1               5       10,371    57,006  26_row_tile_eco_routes
+39   column tile, slots in read-bus order   gpl                                   13,364                              27_col_crossbar_order
+39   column tile, placement                 place        -58.5   -12.12  +11.3                      6,933             27_col_crossbar_order
+39   column tile, clock tree                cts          -66.9   -16.35  +7.1                       7,251             27_col_crossbar_order
+39   column tile, global route, 40 rounds   grt          -1125   -1144   -311.1   168                                 27_col_crossbar_order
 ===  =====================================  ===========  ======  ======  =======  ========  ======  ========  ======  =========================
