@@ -98,3 +98,22 @@ separate build at three.
 The 40-round result went into detailed routing first, which left 52,088 violations after
 its first iteration (33 minutes at eight threads, 19 GB) and was stopped in its second,
 once the 12-round result was known.
+
+Detailed route
+--------------
+
+The 12-round result went into detailed routing at eight threads (``make
+flow-xb_col_tile-route``). Each iteration takes about 33 minutes and up to 21 GB:
+
+=========  ==========================  ================  =================
+Iteration  Run 39                      Run 31            Row tile, run 25
+=========  ==========================  ================  =================
+0          50,804 (28,830 on M2)       47,516            16,240
+1          18,268 (8,815 on M2)        22,050            2,435
+=========  ==========================  ================  =================
+
+M2 holds most of them, end-of-line keep-outs (5,547 after iteration 1) and shorts (1,380)
+first. The tile's global route takes 51% of M2's raw tracks, where the row tile's takes
+28%, and it has 824,275 um of wire in 14,207 um2, 2.3 times the row tile's density
+(501,778 um in 19,686 um2). The route was still running at the time of this record, and
+whether it converges is not yet known.

@@ -13,7 +13,7 @@ outline around the chip's statistics block.
 
 ![Row tile routed, run 25 with the routed ECO stage: M4 blue, M5 orange](runs/xb_row_tile_routed.png)
 
-![Column tile placed, run 36: the match's fenced band above the read crossbar's grid](runs/xb_col_tile_placement.png)
+![Column tile placed, run 39: the match's fenced band above the read crossbar's grid](runs/xb_col_tile_placement.png)
 
 The pictures in runs/ are written by `make picture-LEVEL` (scripts/layout_picture.py) from the placed databases, and by `make picture-routed-LEVEL` (scripts/gds_picture.py) from a routed level's GDS.
 
@@ -41,19 +41,19 @@ rest on the kit's typical-only macro views and are estimates.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | top 29 of 30, 20 of 20; row tile 29 of 30, 18 of 20 | `signoff run signoff/LEVEL.toml --only lock,design,bench,mutants` on the bench of commit ae9ee41 |
 | Murphi models (credit scheme, row pipeline) | no error | no error, 378,352 and 16,734 states | `make model`, [doc/model_checking.rst](doc/model_checking.rst) |
 | Placed setup slack, row tile | no worse than -59 ps | -68.0 ps placed (TNS -0.44 ns), -42.7 ps after the clock tree, -73.1 ps after global route (open) | runs/17_tile_routes.rst, run 25 |
-| Placed setup slack, column tile | no worse than -59 ps | -53.4 ps placed (TNS -4.00 ns, hold +6.1 ps), -35.7 ps after the clock tree | runs/18_col_tile_fence.rst, run 29 |
+| Placed setup slack, column tile | no worse than -59 ps | -58.5 ps placed (TNS -12.12 ns, hold +11.3 ps), -66.9 ps after the clock tree, with the read crossbar's grid | runs/27_col_crossbar_order.rst, run 39 |
 | Placed setup slack, top | no worse than -59 ps | +2.0 ps (against the placed tiles' views of runs 16 and 13) | runs/12_top_placement.rst, run 17 |
 | Routed setup slack, row tile | no worse than 0 at sign-off | -40.3 ps (SS, request outputs, 37 of 548 outputs), -6.8 ps (TT), FF met; register setup met; hold +2.1 ps | runs/26_row_tile_eco_routes.rst, run 25 with the routed ECO stage |
-| Utilisation at placement | 52% row tile, 50% column tile | 52.5%, 50.3% (51% in run 36) | runs 25, 29 and 36 |
+| Utilisation at placement | 52% row tile, 50% column tile | 52.5%, 50.3% (51% in runs 36 and 39) | runs 25, 29, 36 and 39 |
 | Top channels | at most 12 um | 9.99 to 11.90 um, and 12.07 um at the west arm's north strip (open) | `scripts/check_channels.tcl` on run 17 |
 | SLVT share of cells | at most 25% | row tile 20.2% routed with the ECO stage, column tile 23.0%, top 1.7% | runs 25, 36 and 17 |
 | Outline | L around the statistics block in the northeast quarter | notch of 137.2 x 213.0 um where the quarter is 137.2 x 257.7 um (open) | doc/spec.rst, Floorplan |
 | Cells at synthesis | estimates 21,000 row tile, 23,000 column tile, 10,000 top | 54,577, 48,207, 8,960 | the synthesis of runs 13, 11 and 15 (runs/09_pool_depth.rst) |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100%, one unreachable case excluded | `signoff run signoff/chervil_xb.toml --only coverage` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
-| Global route overflow | none | row tile 0, setup -73.1 ps after repair (run 25); column tile with the crossbar grid still clearing overflow after 33 rounds and stopped (run 36, open); top 37,139 after ten rounds on run 36's interim views (run 38, open) | runs/17_tile_routes.rst, runs/25_col_crossbar_grid.rst |
+| Global route overflow | none | row tile 0, setup -73.1 ps after repair (run 25); column tile 182 after 12 rounds, where the flow stops and leaves the rest to detailed routing, setup -284 ps (run 39, open); top 37,139 after ten rounds on run 36's interim views (run 38, open) | runs/17_tile_routes.rst, runs/27_col_crossbar_order.rst, runs/25_col_crossbar_grid.rst |
 | Whole sign-off, row tile | SIGNOFF PASS | OPEN: 23 checks pass (drc, lvs, equiv, gatesim, power, mutants among them); open and listed in signoff/pending: slack (-40.3 ps at SS and -6.8 ps at TT on request outputs, register setup and hold met), electrical (2 pins at 320.1 ps at FF), routing (5 router violations at payload-bank pins), ir (1.83% and 1.93% against 1.5%) | runs/26_row_tile_eco_routes.rst, run 25 with the routed ECO stage |
-| Whole sign-off, column tile and top | SIGNOFF PASS | not run: the column tile is not routed in detail (run 31 did not converge, and run 36's global route did not finish), and the top waits for its views | runs/22_col_tile_wide_fence.rst, runs/25_col_crossbar_grid.rst |
+| Whole sign-off, column tile and top | SIGNOFF PASS | not run: the column tile is not routed in detail (run 31 did not converge, and run 39's route had 18,268 violations after two iterations), and the top waits for its views | runs/22_col_tile_wide_fence.rst, runs/27_col_crossbar_order.rst |
 | Top clock tree against the tiles | within 30 ps | -5.2 to +4.8 ps (SS), -4.5 to +7.3 ps (FF), on the placed top of run 17 | runs/19_top_clock_tree.rst, run 27 |
 
 
@@ -80,17 +80,25 @@ Open, and listed in [signoff/pending](signoff/pending):
   move, with their clock leaf, which the ECO stage does not do. Five router violations
   at payload-bank pins came back when their nets were routed again and need a change of
   pin access. Two scan-enable pins are at 320.1 ps against the 320 ps slew limit at FF.
-  The supplies drop 1.83% and 1.93% against 1.5%, which needs more M5 supply pins at the
-  north edge and reruns the tile from its grid.
+  The supplies drop 1.83% and 1.93% against 1.5%. The solver's currents put most of it in
+  the link banks: each of a bank's M4 rails takes about 0.74 mA through the one via
+  where the single M5 strap across the 6 um macro meets it. More M5 straps over the link
+  banks need a rerun of the tile from its grid.
 - The column tile is wire-bound. From run 36 its read crossbar is placed as a grid of
   slots, one for each column and bit, with the read pins in slice order and the match
-  in a fenced band above (runs/25_col_crossbar_grid.rst). With three rows a slice the
-  crossbar still overflows horizontally at global route (run 36, stopped after 33
-  rounds). Wider slices clear the crossbar's body at global placement but overload the
-  match band (runs 36b and 37c), so the match's own layout is the next change. With M2
-  derated by the kit's 0.25 instead of 0.5, run 36's global route left 5,140 overflow
-  after two rounds against 26,297, but a full route was still clearing overflow after
-  45 rounds and was stopped.
+  in a fenced band above (runs/25_col_crossbar_grid.rst). From run 39 each slot's cells
+  go in the order of the read-bus rows that they select, so a row's gates line up under
+  its select lines, and every routing layer takes the kit's 0.25 (runs/27_col_crossbar_order.rst).
+  That halved the overflow of a short global route on the global placement (13,364
+  against 27,770 with M2 at 0.5). The full global route stops after 12 rounds with 182
+  gcell edges over, because further rounds detoured the clock tree and the match's long
+  nets onto M2 and M3 (setup -1,125 ps and hold -311 ps after 40 rounds). Its worst
+  setup, -284 ps on global-route parasitics, runs from `col_stop` at the south edge up
+  through the crossbar into the match's grant registers (265 ps in one buffered net).
+  The detailed route of run 39 had 50,804 violations after its first iteration and
+  18,268 after its second (run 31: 47,516 and 22,050), most of them on M2, where the
+  tile's global route takes 51% of the raw tracks against the row tile's 28%. Whether it
+  converges is not yet known.
 - The top waits for the column tile's views. On run 36's interim views it leaves 37,139
   overflow after ten rerouting rounds (run 38), most of it in the south strip under the
   column tile.
