@@ -110,10 +110,13 @@ Iteration  Run 39                      Run 31            Row tile, run 25
 =========  ==========================  ================  =================
 0          50,804 (28,830 on M2)       47,516            16,240
 1          18,268 (8,815 on M2)        22,050            2,435
+2          17,564 (8,403 on M2)        23,300            1,723
 =========  ==========================  ================  =================
 
 M2 holds most of them, end-of-line keep-outs (5,547 after iteration 1) and shorts (1,380)
 first. The tile's global route takes 51% of M2's raw tracks, where the row tile's takes
 28%, and it has 824,275 um of wire in 14,207 um2, 2.3 times the row tile's density
-(501,778 um in 19,686 um2). The route was still running at the time of this record, and
-whether it converges is not yet known.
+(501,778 um in 19,686 um2). The third iteration cleared only 4%, as run 31's did not
+clear at all, so the route was stopped at the start of its fourth. The tile has less
+routing room than its wire needs at 50% utilisation, and what to change (less wire in the
+match and the crossbar's slots, or a layer plan that keeps M2 for pin access) is open.

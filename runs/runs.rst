@@ -89,5 +89,5 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 39   column tile, clock tree                cts          -66.9   -16.35  +7.1                       7,251             27_col_crossbar_order
 39   column tile, global route, 40 rounds   grt          -1125   -1144   -311.1   168                                 27_col_crossbar_order
 39   column tile, global route, 12 rounds   grt          -283.8  -152.9  +3.9     182                                 27_col_crossbar_order
-39   column tile, detailed route, 2 iters   drt (run)                                       18,268                    27_col_crossbar_order
+39   column tile, detailed route, 3 iters   drt (stop)                                      17,564                    27_col_crossbar_order
 ===  =====================================  ===========  ======  ======  =======  ========  ======  ========  ======  =========================

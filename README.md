@@ -53,7 +53,7 @@ rest on the kit's typical-only macro views and are estimates.
 | Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
 | Global route overflow | none | row tile 0, setup -73.1 ps after repair (run 25); column tile 182 after 12 rounds, where the flow stops and leaves the rest to detailed routing, setup -284 ps (run 39, open); top 37,139 after ten rounds on run 36's interim views (run 38, open) | runs/17_tile_routes.rst, runs/27_col_crossbar_order.rst, runs/25_col_crossbar_grid.rst |
 | Whole sign-off, row tile | SIGNOFF PASS | OPEN: 23 checks pass (drc, lvs, equiv, gatesim, power, mutants among them); open and listed in signoff/pending: slack (-40.3 ps at SS and -6.8 ps at TT on request outputs, register setup and hold met), electrical (2 pins at 320.1 ps at FF), routing (5 router violations at payload-bank pins), ir (1.83% and 1.93% against 1.5%) | runs/26_row_tile_eco_routes.rst, run 25 with the routed ECO stage |
-| Whole sign-off, column tile and top | SIGNOFF PASS | not run: the column tile is not routed in detail (run 31 did not converge, and run 39's route had 18,268 violations after two iterations), and the top waits for its views | runs/22_col_tile_wide_fence.rst, runs/27_col_crossbar_order.rst |
+| Whole sign-off, column tile and top | SIGNOFF PASS | not run: the column tile is not routed in detail (run 31 did not converge, and run 39's route still had 17,564 violations after three iterations and was stopped), and the top waits for its views | runs/22_col_tile_wide_fence.rst, runs/27_col_crossbar_order.rst |
 | Top clock tree against the tiles | within 30 ps | -5.2 to +4.8 ps (SS), -4.5 to +7.3 ps (FF), on the placed top of run 17 | runs/19_top_clock_tree.rst, run 27 |
 
 
@@ -95,10 +95,10 @@ Open, and listed in [signoff/pending](signoff/pending):
   nets onto M2 and M3 (setup -1,125 ps and hold -311 ps after 40 rounds). Its worst
   setup, -284 ps on global-route parasitics, runs from `col_stop` at the south edge up
   through the crossbar into the match's grant registers (265 ps in one buffered net).
-  The detailed route of run 39 had 50,804 violations after its first iteration and
-  18,268 after its second (run 31: 47,516 and 22,050), most of them on M2, where the
-  tile's global route takes 51% of the raw tracks against the row tile's 28%. Whether it
-  converges is not yet known.
+  The detailed route of run 39 had 50,804 violations after its first iteration, 18,268
+  after its second and 17,564 after its third (run 31: 47,516, 22,050 and 23,300), most
+  of them on M2, where the tile's global route takes 51% of the raw tracks against the
+  row tile's 28%. It was stopped as not converging.
 - The top waits for the column tile's views. On run 36's interim views it leaves 37,139
   overflow after ten rerouting rounds (run 38), most of it in the south strip under the
   column tile.
