@@ -599,8 +599,10 @@ holds ``u_row_tile3`` at its north end, against the inner corner of the L, and
 placed R0.
 
 Top logic lives in channels of at most 12 um. The ingress stage runs along
-the west edge, the egress stage along the south edge under the column tile,
-and the register bridge sits under the register pins on the north edge of the
+the west edge, the egress stage along the south edge under the column tile
+and, since it does not fit there (about 1,100 um2 of cells for 1,285 um2 of
+rows), on under the east end of the west arm, in sixteen stripes in port order
+with each port's pins below its stripe, and the register bridge sits under the register pins on the north edge of the
 west arm. The tiles must therefore fill the L. With channels ``c`` between
 tiles and 12 um strips along the west, south and north edges, the heights are:
 

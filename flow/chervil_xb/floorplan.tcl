@@ -85,11 +85,11 @@ proc spread_pins {names edge from to} {
 }
 
 # Pins
-# Ingress and credits on the west edge, port 0 to the north. Egress on the south edge under
-# the column tile, each port below its column. The register port, clocks, resets and scan on
-# the north edge of the west arm.
+# Ingress and credits on the west edge, port 0 to the north. Egress on the south edge, each
+# port below its stripe of the egress stage (egress.tcl). The register port, clocks, resets
+# and scan on the north edge of the west arm.
+source $root/flow/chervil_xb/egress.tcl
 set west_span [expr {($height - 2 * $strip) / 16.0}]
-set south_span [expr {$col_width / 16.0}]
 for {set port 0} {$port < 16} {incr port} {
     set west_pins [concat [bits ing_valid $port 1] [bits ing_start $port 1] [bits ing_end $port 1] \
         [bits ing_dest [expr {4 * $port}] 4] [bits ing_data [expr {64 * $port}] 64] \
@@ -99,8 +99,7 @@ for {set port 0} {$port < 16} {incr port} {
 
     set south_pins [concat [bits egr_valid $port 1] [bits egr_start $port 1] [bits egr_end $port 1] \
         [bits egr_ready $port 1] [bits egr_data [expr {64 * $port}] 64]]
-    set left [expr {$east_x + $port * $south_span}]
-    spread_pins $south_pins bottom $left [expr {$left + $south_span}]
+    spread_pins $south_pins bottom {*}[egress_stripe $port]
 }
 
 set north_pins [concat clk rst_n reg_clk reg_rst_n csr_req csr_write csr_ack test_mode scan_en \

@@ -15,12 +15,19 @@ set strip 11.8
 set channel 10.0
 set tile_halo 1.0
 
+# Egress stage: x range of the sixteen port stripes in the south strip, in um, and the rows
+# of its flops, counted from the bottom of the core
+set egress_x {107.0 273.6}
+set egress_rows {1 36}
+set preplace {flow/chervil_xb/egress.tcl egress_place}
+
 # Placement and scan
 set top_layer M7
-# The egress stage fills two thirds of the south strip under the column tile. At 0.60 the
-# placer pushed about half of its registers into the channels beside and above the column
-# tile, and their wires crossed the tile (-356 ps after the clock tree), so the top is
-# placed at 0.75. At 0.80 hold repair found no room in the strip (DPL-0036).
+# Before the egress stage was placed in stripes (egress.tcl), it filled two thirds of the
+# south strip under the column tile: at 0.60 the placer pushed about half of its registers
+# into the channels beside and above the column tile, and their wires crossed the tile
+# (-356 ps after the clock tree), and at 0.80 hold repair found no room in the strip
+# (DPL-0036). The top is placed at 0.75.
 set place_density 0.75
 set scan_chains 4
 set scan_first_chain 20

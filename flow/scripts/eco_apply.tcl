@@ -261,7 +261,11 @@ foreach inst $changed {
         }
     }
 }
-if {[file exists $reports/8_route_drc.rpt]} {
+# A level whose detailed route stopped short (FLOW_ECO_REROUTE_VIOLATIONS=0) keeps the wire of
+# those nets, since its violations are too many to route again here.
+set eco_reroute_violations [expr {[info exists ::env(FLOW_ECO_REROUTE_VIOLATIONS)] ?
+    $::env(FLOW_ECO_REROUTE_VIOLATIONS) : 1}]
+if {$eco_reroute_violations && [file exists $reports/8_route_drc.rpt]} {
     set drc [open $reports/8_route_drc.rpt]
     foreach word [regexp -all -inline {net:\S+} [read $drc]] {
         set net [$block findNet [string map {\\ ""} [string range $word 4 end]]]
@@ -280,9 +284,14 @@ dict for {name net} $reroute {
 puts "eco: [dict size $reroute] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_eco_congestion.rpt
 
-# Detailed route
+# Detailed route, with the iteration limit of the level's detailed route stage if it has one
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
+set eco_route_args {}
+if {[info exists ::env(FLOW_ECO_ROUTE_ITERATIONS)]} {
+    set eco_route_args [list -droute_end_iter $::env(FLOW_ECO_ROUTE_ITERATIONS)]
+    puts "eco: detailed route stops after $::env(FLOW_ECO_ROUTE_ITERATIONS) iterations"
+}
+detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1 {*}$eco_route_args
 
 global_connect
 write_stage $build/8_eco.odb
