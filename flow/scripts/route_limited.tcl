@@ -1,10 +1,11 @@
-# Detailed route that stops after a set number of iterations (FLOW_ROUTE_ITERATIONS)
+# Detailed route that stops at a set iteration (FLOW_ROUTE_ITERATIONS)
 #
-# For a level whose detailed route does not converge, so that it still reaches its ECO, fill
-# and GDS, with the violations that are left listed as a miss. The column tile's route had
-# 50,804, 18,268 and 17,564 violations after its first three iterations in run 39, most on
-# M2, where the row tile's fell to 1,723 (runs/27_col_crossbar_order.rst); each iteration
-# takes about 33 minutes at eight threads, and the third cleared only 4%.
+# The router counts its iterations from 0, and -droute_end_iter N runs iterations 0 to N. For
+# a level whose detailed route is slow to converge, so that it goes on to its ECO stage, whose
+# incremental route takes over the violations that are left. The column tile's route had
+# 50,804, 18,268 and 17,564 violations after iterations 0, 1 and 2 in run 39, most on M2,
+# each iteration taking about 33 minutes at eight threads; iteration 3, where the router
+# raises the cost of its markers, left 1,030.
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 
@@ -22,6 +23,6 @@ file mkdir $reports
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $reports/8_route_drc.rpt -verbose 1 \
     -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS)
-puts "route: stopped after $::env(FLOW_ROUTE_ITERATIONS) iterations"
+puts "route: stopped after iteration $::env(FLOW_ROUTE_ITERATIONS)"
 
 write_stage $build/8_route.odb
