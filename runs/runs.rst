@@ -90,4 +90,9 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 39   column tile, global route, 40 rounds   grt          -1125   -1144   -311.1   168                                 27_col_crossbar_order
 39   column tile, global route, 12 rounds   grt          -283.8  -152.9  +3.9     182                                 27_col_crossbar_order
 39   column tile, detailed route, 3 iters   drt (stop)                                      17,564                    27_col_crossbar_order
+39   column tile, route to iteration 3      drt                                             1,030                     28_col_route_top_egress
+39   column tile, ECO stage                 eco          -83.1   -25.63  +0.4              0                         28_col_route_top_egress
+39   column tile, fill and final reports    final        -1099   -868.2  +1.1              0       7,411     57,773  28_col_route_top_egress
+40   top, egress in port stripes (trial)    grt          -58.5   -0.48   -41.1    22,131                              28_col_route_top_egress
+40   top, detailed route, iterations 0-4    drt (stop)                                      2,363                     28_col_route_top_egress
 ===  =====================================  ===========  ======  ======  =======  ========  ======  ========  ======  =========================

@@ -46,14 +46,14 @@ rest on the kit's typical-only macro views and are estimates.
 | Routed setup slack, row tile | no worse than 0 at sign-off | -40.3 ps (SS, request outputs, 37 of 548 outputs), -6.8 ps (TT), FF met; register setup met; hold +2.1 ps | runs/26_row_tile_eco_routes.rst, run 25 with the routed ECO stage |
 | Utilisation at placement | 52% row tile, 50% column tile | 52.5%, 50.3% (51% in runs 36 and 39) | runs 25, 29, 36 and 39 |
 | Top channels | at most 12 um | 9.99 to 11.90 um, and 12.07 um at the west arm's north strip (open) | `scripts/check_channels.tcl` on run 17 |
-| SLVT share of cells | at most 25% | row tile 20.2% routed with the ECO stage, column tile 23.0%, top 1.7% | runs 25, 36 and 17 |
+| SLVT share of cells | at most 25% | row tile 20.2% routed with the ECO stage, column tile 28.1% after its ECO stage (open), top 1.7% | runs 25, 39 and 17 |
 | Outline | L around the statistics block in the northeast quarter | notch of 137.2 x 213.0 um where the quarter is 137.2 x 257.7 um (open) | doc/spec.rst, Floorplan |
 | Cells at synthesis | estimates 21,000 row tile, 23,000 column tile, 10,000 top | 54,577, 48,207, 8,960 | the synthesis of runs 13, 11 and 15 (runs/09_pool_depth.rst) |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100%, one unreachable case excluded | `signoff run signoff/chervil_xb.toml --only coverage` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
 | Global route overflow | none | row tile 0, setup -73.1 ps after repair (run 25); column tile 182 after 12 rounds, where the flow stops and leaves the rest to detailed routing, setup -284 ps (run 39, open); top 37,139 after ten rounds on run 36's interim views (run 38, open) | runs/17_tile_routes.rst, runs/27_col_crossbar_order.rst, runs/25_col_crossbar_grid.rst |
 | Whole sign-off, row tile | SIGNOFF PASS | OPEN: 23 checks pass (drc, lvs, equiv, gatesim, power, mutants among them); open and listed in signoff/pending: slack (-40.3 ps at SS and -6.8 ps at TT on request outputs, register setup and hold met), electrical (2 pins at 320.1 ps at FF), routing (5 router violations at payload-bank pins), ir (1.83% and 1.93% against 1.5%) | runs/26_row_tile_eco_routes.rst, run 25 with the routed ECO stage |
-| Whole sign-off, column tile and top | SIGNOFF PASS | not run: the column tile is not routed in detail (run 31 did not converge, and run 39's route still had 17,564 violations after three iterations and was stopped), and the top waits for its views | runs/22_col_tile_wide_fence.rst, runs/27_col_crossbar_order.rst |
+| Whole sign-off, column tile and top | SIGNOFF PASS | column tile: routed to 0 router violations and GDS written (run 39 with its ECO stage); its whole sign-off run was started at the end of this session, and its result is in signoff/pending if it finished; slow setup -1,099 ps after extraction. Top: not run, its run 41 had not finished | runs/28_col_route_top_egress.rst |
 | Top clock tree against the tiles | within 30 ps | -5.2 to +4.8 ps (SS), -4.5 to +7.3 ps (FF), on the placed top of run 17 | runs/19_top_clock_tree.rst, run 27 |
 
 
@@ -95,13 +95,23 @@ Open, and listed in [signoff/pending](signoff/pending):
   nets onto M2 and M3 (setup -1,125 ps and hold -311 ps after 40 rounds). Its worst
   setup, -284 ps on global-route parasitics, runs from `col_stop` at the south edge up
   through the crossbar into the match's grant registers (265 ps in one buffered net).
-  The detailed route of run 39 had 50,804 violations after its first iteration, 18,268
-  after its second and 17,564 after its third (run 31: 47,516, 22,050 and 23,300), most
-  of them on M2, where the tile's global route takes 51% of the raw tracks against the
-  row tile's 28%. It was stopped as not converging.
-- The top waits for the column tile's views. On run 36's interim views it leaves 37,139
-  overflow after ten rerouting rounds (run 38), most of it in the south strip under the
-  column tile.
+  The detailed route of run 39 had 50,804, 18,268 and 17,564 violations after its
+  iterations 0 to 2, and 1,030 after iteration 3, where the router raises the cost of
+  its markers (the previous stop, at the start of that iteration, had been premature).
+  The ECO stage then repaired timing (slow setup -281.7 to -83.1 ps on global-route
+  parasitics, TNS -151.7 to -25.6 ns), routed 5,605 nets again and ended with 0
+  violations. The final stage's extraction gives slow setup -1,099 ps (TNS -868 ns):
+  the worst path has 1.3 ns of wire delay from a read-bus trunk buffer (16 loads) to
+  one AO32 input, not yet looked into. The ECO's repair raised the SLVT share to 28.1%
+  (limit 25%). See runs/28_col_route_top_egress.rst.
+- The top places each port's egress flops in a stripe of the south strip, ports west
+  to east from x = 107 um, with the port's pins below. In a trial on interim column
+  views (run 40) that cut the global route's overflow from 37,139 (run 38) to 22,131 and
+  cleared the strip under the column tile; what is left is on M6 where the row tiles'
+  buses turn toward the column tile's west edge. The trial's detailed route had 18,134,
+  4,579, 3,731, 2,598 and 2,363 violations after iterations 0 to 4. The top's run on the
+  column tile's final views (run 41) was started at the end of this session and has not
+  finished.
 - The west arm's north strip came out 12.07 um wide on run 17. The strips are now
   11.8 um, which leaves 11.94 um there once the top is placed again.
 - The column tile is 0.72 of the row tile's height, so the L outline leaves the
