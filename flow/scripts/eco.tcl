@@ -12,8 +12,13 @@
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 
+# A round reads the routed database FLOW_ECO_INPUT and names its files after FLOW_ECO_OUTPUT:
+# the first round goes from 8_route to 8_eco, a second from 8_eco to 8_eco2.
+set eco_input [expr {[info exists ::env(FLOW_ECO_INPUT)] ? $::env(FLOW_ECO_INPUT) : "8_route"}]
+set eco_output [expr {[info exists ::env(FLOW_ECO_OUTPUT)] ? $::env(FLOW_ECO_OUTPUT) : "8_eco"}]
+
 read_kit
-read_db $build/8_route.odb
+read_db $build/$eco_input.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set reports $build/reports
@@ -22,19 +27,19 @@ file mkdir $reports
 # Extracted parasitics, as the final stage reads them
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/8_eco.spef
+write_spef $build/$eco_output.spef
 
 # The SDC takes the registers' mean clock arrival as the reference of its port budgets when it
 # is read. Read before the SPEF, it took another register, and every output path read about
 # 10 ps better than in the final stage, so the SPEF is read before it and again after it.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/8_eco.spef
+    read_spef -corner $corner $build/$eco_output.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/8_eco.spef
+    read_spef -corner $corner $build/$eco_output.spef
 }
 
 # SLVT share kept a point under the 25% limit
@@ -191,13 +196,13 @@ puts "eco: [llength $swapped] cells to SLVT, $restored more taken back for hold"
 eco_report after
 puts "eco: [eco_slvt_count] SLVT of $cells cells"
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
-    -fields {fanout cap slew} -digits 1 > $reports/8_eco_setup.rpt
+    -fields {fanout cap slew} -digits 1 > $reports/${eco_output}_setup.rpt
 
 # Swap list
-set list [open $build/8_eco_swaps.tcl.tmp w]
+set list [open $build/${eco_output}_swaps.tcl.tmp w]
 foreach swap $swapped {
     lassign $swap cell master twin
     puts $list [list [[sta::sta_to_db_inst $cell] getName] $twin]
 }
 close $list
-file rename -force $build/8_eco_swaps.tcl.tmp $build/8_eco_swaps.tcl
+file rename -force $build/${eco_output}_swaps.tcl.tmp $build/${eco_output}_swaps.tcl

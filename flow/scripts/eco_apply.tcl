@@ -2,8 +2,12 @@
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 
+# The round's input database and the name of its files, as in eco.tcl
+set eco_input [expr {[info exists ::env(FLOW_ECO_INPUT)] ? $::env(FLOW_ECO_INPUT) : "8_route"}]
+set eco_output [expr {[info exists ::env(FLOW_ECO_OUTPUT)] ? $::env(FLOW_ECO_OUTPUT) : "8_eco"}]
+
 read_kit
-read_db $build/8_route.odb
+read_db $build/$eco_input.odb
 source $platform/setRC.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -13,7 +17,7 @@ file mkdir $reports
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Vt swaps
-set swaps [open $build/8_eco_swaps.tcl]
+set swaps [open $build/${eco_output}_swaps.tcl]
 set count 0
 while {[gets $swaps line] >= 0} {
     lassign $line name master
@@ -33,13 +37,13 @@ puts "eco: $count cells swapped"
 # wrote and never extracts. The SDC takes the registers' mean clock arrival when it is read,
 # so the SPEF is read before it, and again after it for the loads that it sets.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/8_eco.spef
+    read_spef -corner $corner $build/$eco_output.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/8_eco.spef
+    read_spef -corner $corner $build/$eco_output.spef
 }
 
 proc eco_report {tag} {
@@ -108,7 +112,7 @@ est::set_parasitics_src placement
 # The functional SDC holds scan_en by case analysis, which hides the enable tree from
 # repair_design, so the case is lifted while it runs. The estimates of the nets that it
 # builds read lower than their routes, so it keeps a margin.
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_eco_drv_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_output}_drv_before.rpt
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
@@ -202,7 +206,7 @@ if {$hold_slack < 0} {
 }
 rename design_is_routed {}
 rename eco_design_is_routed design_is_routed
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_eco_drv_after.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_output}_drv_after.rpt
 
 # SLVT share
 set cells 0
@@ -265,8 +269,8 @@ foreach inst $changed {
 # those nets, since its violations are too many to route again here.
 set eco_reroute_violations [expr {[info exists ::env(FLOW_ECO_REROUTE_VIOLATIONS)] ?
     $::env(FLOW_ECO_REROUTE_VIOLATIONS) : 1}]
-if {$eco_reroute_violations && [file exists $reports/8_route_drc.rpt]} {
-    set drc [open $reports/8_route_drc.rpt]
+if {$eco_reroute_violations && [file exists $reports/${eco_input}_drc.rpt]} {
+    set drc [open $reports/${eco_input}_drc.rpt]
     foreach word [regexp -all -inline {net:\S+} [read $drc]] {
         set net [$block findNet [string map {\\ ""} [string range $word 4 end]]]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -282,7 +286,7 @@ dict for {name net} $reroute {
     }
 }
 puts "eco: [dict size $reroute] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_output}_congestion.rpt
 
 # Detailed route, with the iteration limit of the level's detailed route stage if it has one
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -291,7 +295,7 @@ if {[info exists ::env(FLOW_ECO_ROUTE_ITERATIONS)]} {
     set eco_route_args [list -droute_end_iter $::env(FLOW_ECO_ROUTE_ITERATIONS)]
     puts "eco: detailed route stops after $::env(FLOW_ECO_ROUTE_ITERATIONS) iterations"
 }
-detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1 {*}$eco_route_args
+detailed_route -output_drc $reports/${eco_output}_drc.rpt -verbose 1 {*}$eco_route_args
 
 global_connect
-write_stage $build/8_eco.odb
+write_stage $build/$eco_output.odb

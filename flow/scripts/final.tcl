@@ -2,8 +2,11 @@
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 
+# The last ECO round's database: 8_eco, or 8_eco2 at a level with a second round
+set final_input [expr {[info exists ::env(FLOW_FINAL_INPUT)] ? $::env(FLOW_FINAL_INPUT) : "8_eco"}]
+
 read_kit
-read_db $build/8_eco.odb
+read_db $build/$final_input.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
