@@ -85,16 +85,22 @@ proc spread_pins {names edge from to} {
 }
 
 # Pins
-# Ingress and credits on the west edge, port 0 to the north. Egress on the south edge, each
+# Ingress and credits on the west edge, port 0 to the north (order below). Egress on the south edge, each
 # port below its stripe of the egress stage (egress.tcl). The register port, clocks, resets
 # and scan on the north edge of the west arm.
 source $root/flow/chervil_xb/egress.tcl
+# West pins go from the north in the order of the tiles' heights: ports 0 to 7 (tiles 0 and
+# 1), then ports 12 to 15, whose ingress and credits cross the west arm on M6 to tile 3 at
+# its own height, then ports 8 to 11 (tile 2). In port order, ports 12 to 15 took the south
+# end of the edge and crossed on the M6 tracks over tile 2 that the buses of tiles 0 and 1
+# need to reach the column tile's west edge.
+set west_order {0 1 2 3 4 5 6 7 12 13 14 15 8 9 10 11}
 set west_span [expr {($height - 2 * $strip) / 16.0}]
 for {set port 0} {$port < 16} {incr port} {
     set west_pins [concat [bits ing_valid $port 1] [bits ing_start $port 1] [bits ing_end $port 1] \
         [bits ing_dest [expr {4 * $port}] 4] [bits ing_data [expr {64 * $port}] 64] \
         [bits crd_mask [expr {16 * $port}] 16]]
-    set top [expr {$height - $strip - $port * $west_span}]
+    set top [expr {$height - $strip - [lsearch $west_order $port] * $west_span}]
     spread_pins $west_pins left [expr {$top - $west_span}] $top
 
     set south_pins [concat [bits egr_valid $port 1] [bits egr_start $port 1] [bits egr_end $port 1] \
