@@ -26,6 +26,14 @@ Prefix          Ports                                         Edge              
                 ``test_mode``
 ==============  ============================================  ======================  ===========
 
+Along the west edge each port's ingress and credit pins take one sixteenth of the edge
+between the 11.8 um strips. From the north the ports go 0 to 7, 12 to 15, then 8 to 11:
+ports 12 to 15 feed row tile 3 in the southeast quarter, and their pins stand at that
+tile's height (about 135 to 258 um from the south edge), so that their wires cross the
+west arm straight to it and leave the tracks over row tile 2 to the buses that run to the
+column tile. The egress pins go west to east in port order, each port's below its stripe
+of the egress stage.
+
 An ingress link has valid but no ready. It carries one packet at a time, with
 ``ing_valid`` allowed low between flits, and the source is held back only by
 the credit mask. An egress link is an ordinary valid and ready link. The sink
