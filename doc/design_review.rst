@@ -129,7 +129,11 @@ from the first synthesis, floorplan and routing, and are still open.
        and 24,572 after four rounds. After ten rounds the overflow left lies
        where the tile-to-tile buses turn east on M6 between the west arm and
        the column tile, and where ``col_data`` enters the south strip, not
-       over tile 3. Open.
+       over tile 3. Trials 43a and 43b (runs/29_rebuild_eco_rounds.rst, interim
+       views of run 39 and run 25 again, ten rounds): 26,109 (M6 19,956, M4
+       2,896, M5 1,776) in port order and 24,255 (M6 18,455, M4 2,291, M5
+       2,125) with the west pins of ports 12 to 15 at tile 3's height, which
+       halved the overflow over tile 2's east end. None over tile 3. Open.
    * - 13
      - Every tile-to-tile budget summed to 1,140 ps of the 1,141.5 ps left
        after uncertainty, with nothing for skew between the tiles' clock pins

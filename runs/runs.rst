@@ -95,4 +95,15 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 39   column tile, fill and final reports    final        -1099   -868.2  +1.1              0       7,411     57,773  28_col_route_top_egress
 40   top, egress in port stripes (trial)    grt          -58.5   -0.48   -41.1    22,131                              28_col_route_top_egress
 40   top, detailed route, iterations 0-4    drt (stop)                                      2,363                     28_col_route_top_egress
+41   top, column tile of run 39 (lost)      drt (lost)                                                                29_rebuild_eco_rounds
+39   column tile, ECO second round          eco          -219.7  -105.3  +1.1               0                         29_rebuild_eco_rounds
+39   column tile, final, second round       final        -1040   -779.2  +0.9               0       7,488     58,218  29_rebuild_eco_rounds
+42   row tile, straps over link banks       place        -68.0   -0.44   -1.5                       10,016            29_rebuild_eco_rounds
+42   row tile, clock tree                   cts          -42.7   -0.64   +5.9                       10,309            29_rebuild_eco_rounds
+42   row tile, global route                 grt          -107.4  -1.28   -6.7     0                                   29_rebuild_eco_rounds
+42   row tile, detailed route               drt                                             7                         29_rebuild_eco_rounds
+42   row tile, ECO first round              eco          -39.0   -0.08                      8                         29_rebuild_eco_rounds
+42   row tile, ECO second round, final      final        -82.7   -0.36   +2.0               6       10,377    57,020  29_rebuild_eco_rounds
+43a  top, interim views, port order         grt          -141.5  -1.42   -86.9    26,109                              29_rebuild_eco_rounds
+43b  top, interim views, tile order         grt          -82.3   -1.21   -69.3    24,255                              29_rebuild_eco_rounds
 ===  =====================================  ===========  ======  ======  =======  ========  ======  ========  ======  =========================

@@ -4,16 +4,16 @@ xb_row_tile,bench_stall_other_columns_flits_per_cycle,0.9399
 xb_row_tile,bench_starved_packet_wait_cycles,133
 xb_row_tile,bench_unbalanced_flits_per_column_cycle,0.8362
 xb_row_tile,bench_zero_load_latency_cycles,8
-xb_row_tile,cell_area_um2,7247.35
+xb_row_tile,cell_area_um2,7253.32
 xb_row_tile,core_area_um2,19081.1
 xb_row_tile,die_area_um2,19686.5
 xb_row_tile,excepted_endpoints,32
 xb_row_tile,exceptions,4
-xb_row_tile,hold_slack_ns,0.002136
+xb_row_tile,hold_slack_ns,0.002007
 xb_row_tile,multicycles,3
 xb_row_tile,period_ns,1.176
-xb_row_tile,power_mw,124.312
-xb_row_tile,setup_slack_ns,-0.040295
+xb_row_tile,power_mw,124.33
+xb_row_tile,setup_slack_ns,-0.082464
 xb_row_tile,synth_cells,54882
 xb_row_tile,timed_endpoints,26212
-xb_row_tile,wire_length_um,404973
+xb_row_tile,wire_length_um,406410

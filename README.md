@@ -11,7 +11,7 @@ outline around the chip's statistics block.
 
 ![Top placement, run 17](runs/chervil_xb_placement.png)
 
-![Row tile routed, run 25 with the routed ECO stage: M4 blue, M5 orange](runs/xb_row_tile_routed.png)
+![Row tile routed, run 42 with two ECO rounds: M4 blue, M5 orange](runs/xb_row_tile_routed.png)
 
 ![Column tile placed, run 39: the match's fenced band above the read crossbar's grid](runs/xb_col_tile_placement.png)
 
@@ -43,16 +43,16 @@ rest on the kit's typical-only macro views and are estimates.
 | Placed setup slack, row tile | no worse than -59 ps | -68.0 ps placed (TNS -0.44 ns), -42.7 ps after the clock tree, -73.1 ps after global route (open) | runs/17_tile_routes.rst, run 25 |
 | Placed setup slack, column tile | no worse than -59 ps | -58.5 ps placed (TNS -12.12 ns, hold +11.3 ps), -66.9 ps after the clock tree, with the read crossbar's grid | runs/27_col_crossbar_order.rst, run 39 |
 | Placed setup slack, top | no worse than -59 ps | +2.0 ps (against the placed tiles' views of runs 16 and 13) | runs/12_top_placement.rst, run 17 |
-| Routed setup slack, row tile | no worse than 0 at sign-off | -40.3 ps (SS, request outputs, 37 of 548 outputs), -6.8 ps (TT), FF met; register setup met; hold +2.1 ps | runs/26_row_tile_eco_routes.rst, run 25 with the routed ECO stage |
+| Routed setup slack, row tile | no worse than 0 at sign-off | -82.5 ps (SS, request outputs, 11 of 548 outputs), -48.4 ps (TT), -27.8 ps (FF); register setup met; hold +2.0 ps (open; run 25 had -40.3 ps at SS with one strap pair over each link bank) | runs/29_rebuild_eco_rounds.rst, run 42 |
 | Utilisation at placement | 52% row tile, 50% column tile | 52.5%, 50.3% (51% in runs 36 and 39) | runs 25, 29, 36 and 39 |
 | Top channels | at most 12 um | 9.99 to 11.90 um, and 12.07 um at the west arm's north strip (open) | `scripts/check_channels.tcl` on run 17 |
-| SLVT share of cells | at most 25% | row tile 20.2% routed with the ECO stage, column tile 28.1% after its ECO stage (open), top 1.7% | runs 25, 39 and 17 |
+| SLVT share of cells | at most 25% | row tile 20.3% routed with two ECO rounds, column tile 29.1% after its second ECO round (open), top 1.7% | runs 42, 39 (second round) and 17 |
 | Outline | L around the statistics block in the northeast quarter | notch of 137.2 x 213.0 um where the quarter is 137.2 x 257.7 um (open) | doc/spec.rst, Floorplan |
 | Cells at synthesis | estimates 21,000 row tile, 23,000 column tile, 10,000 top | 54,577, 48,207, 8,960 | the synthesis of runs 13, 11 and 15 (runs/09_pool_depth.rst) |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100%, one unreachable case excluded | `signoff run signoff/chervil_xb.toml --only coverage` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
-| Global route overflow | none | row tile 0, setup -73.1 ps after repair (run 25); column tile 182 after 12 rounds, where the flow stops and leaves the rest to detailed routing, setup -284 ps (run 39, open); top 37,139 after ten rounds on run 36's interim views (run 38, open) | runs/17_tile_routes.rst, runs/27_col_crossbar_order.rst, runs/25_col_crossbar_grid.rst |
-| Whole sign-off, row tile | SIGNOFF PASS | OPEN: 23 checks pass (drc, lvs, equiv, gatesim, power, mutants among them); open and listed in signoff/pending: slack (-40.3 ps at SS and -6.8 ps at TT on request outputs, register setup and hold met), electrical (2 pins at 320.1 ps at FF), routing (5 router violations at payload-bank pins), ir (1.83% and 1.93% against 1.5%) | runs/26_row_tile_eco_routes.rst, run 25 with the routed ECO stage |
+| Global route overflow | none | row tile 0, setup -107.4 ps after repair (run 42; -73.1 ps in run 25); column tile 182 after 12 rounds, where the flow stops and leaves the rest to detailed routing, setup -284 ps (run 39, open); top 24,255 after ten rounds on interim views with the west pins in tile order (trial 43b; 26,109 in port order, trial 43a), open | runs/29_rebuild_eco_rounds.rst, runs/27_col_crossbar_order.rst |
+| Whole sign-off, row tile | SIGNOFF PASS | OPEN: 24 checks pass (drc, lvs, ir, equiv, gatesim, power, mutants among them); open and listed in signoff/pending: slack (-82.5 ps at SS, -48.4 ps at TT, -27.8 ps at FF on request outputs, register setup and hold met), electrical (17 scan-enable pins at 330.5 ps at FF), routing (6 router violations at register-file pins) | runs/29_rebuild_eco_rounds.rst, run 42 |
 | Whole sign-off, column tile and top | SIGNOFF PASS | column tile: routed to 0 router violations and GDS written (run 39 with its ECO stage); its whole sign-off run was started at the end of this session, and its result is in signoff/pending if it finished; slow setup -1,099 ps after extraction. Top: not run, its run 41 had not finished | runs/28_col_route_top_egress.rst |
 | Top clock tree against the tiles | within 30 ps | -5.2 to +4.8 ps (SS), -4.5 to +7.3 ps (FF), on the placed top of run 17 | runs/19_top_clock_tree.rst, run 27 |
 
@@ -69,21 +69,22 @@ mutants and coverage pass at the top.
 
 The project's stages go from synthesis through placement, clock tree, global and
 detailed routing, an ECO stage (Vt swaps, then slew and setup repair with new routes for
-what changed), fill, GDS and the tiles' views. The row tile is routed and has been through
-the whole sign-off (run 25 with the routed ECO stage, `SIGNOFF OPEN` with four checks
-open); the design is not signed off.
+what changed), fill, GDS and the tiles' views; the column tile and the row tile run the
+ECO stage twice, the second round on the first one's extraction. Both tiles are routed
+and have been through the whole sign-off (row tile run 42, column tile run 39 with its
+second round); the design is not signed off.
 
 Open, and listed in [signoff/pending](signoff/pending):
 
-- The row tile misses setup at its request outputs by 40.3 ps at SS and 6.8 ps at TT.
-  Row 1's request flops sit about 35 um from their ports, so the flops would have to
-  move, with their clock leaf, which the ECO stage does not do. Five router violations
-  at payload-bank pins came back when their nets were routed again and need a change of
-  pin access. Two scan-enable pins are at 320.1 ps against the 320 ps slew limit at FF.
-  The supplies drop 1.83% and 1.93% against 1.5%. The solver's currents put most of it in
-  the link banks: each of a bank's M4 rails takes about 0.74 mA through the one via
-  where the single M5 strap across the 6 um macro meets it. More M5 straps over the link
-  banks need a rerun of the tile from its grid.
+- The row tile (run 42) misses setup at its request outputs by 82.5 ps at SS, 48.4 ps
+  at TT and 27.8 ps at FF. Two more M5 strap pairs over each column of link banks cut
+  the static drop from 1.83% and 1.93% (run 25) to 0.93% and 0.81%, and the ir check
+  passes; the straps take M5 tracks where the south pins' wires rise, and the output
+  slack fell from -40.3 ps (run 25). Row 1's request flops sit about 35 um from their
+  ports, so the flops would have to move, with their clock leaf, which the ECO stage
+  does not do. Six router violations at register-file pins stay after a second ECO
+  round routed their nets again and need a change of pin access. 17 scan-enable pins
+  are at 330.5 ps against the 320 ps slew limit at FF.
 - The column tile is wire-bound. From run 36 its read crossbar is placed as a grid of
   slots, one for each column and bit, with the read pins in slice order and the match
   in a fenced band above (runs/25_col_crossbar_grid.rst). From run 39 each slot's cells
@@ -98,20 +99,25 @@ Open, and listed in [signoff/pending](signoff/pending):
   The detailed route of run 39 had 50,804, 18,268 and 17,564 violations after its
   iterations 0 to 2, and 1,030 after iteration 3, where the router raises the cost of
   its markers (the previous stop, at the start of that iteration, had been premature).
-  The ECO stage then repaired timing (slow setup -281.7 to -83.1 ps on global-route
-  parasitics, TNS -151.7 to -25.6 ns), routed 5,605 nets again and ended with 0
-  violations. The final stage's extraction gives slow setup -1,099 ps (TNS -868 ns):
-  the worst path has 1.3 ns of wire delay from a read-bus trunk buffer (16 loads) to
-  one AO32 input, not yet looked into. The ECO's repair raised the SLVT share to 28.1%
-  (limit 25%). See runs/28_col_route_top_egress.rst.
+  The ECO stage then repaired timing (slow setup -281.7 to -83.1 ps on estimates),
+  routed 5,605 nets again and ended with 0 violations, but the extraction gives slow
+  setup -1,099 ps: 146 nets came out more than twice their estimate, among them the
+  north rows' read-bus trunks (600 um for a 120 um span, 1.3 ns to the far AO32 inputs).
+  Their guides from the ECO's incremental global route already go round the tile, so
+  the global router, facing the routed wires of every other net, sent them round. A
+  second ECO round on the extraction reached 0 violations again and -1,040 ps, with 152
+  such nets. The SLVT share is 29.1% (limit 25%). See runs/28_col_route_top_egress.rst
+  and runs/29_rebuild_eco_rounds.rst.
 - The top places each port's egress flops in a stripe of the south strip, ports west
   to east from x = 107 um, with the port's pins below. In a trial on interim column
   views (run 40) that cut the global route's overflow from 37,139 (run 38) to 22,131 and
   cleared the strip under the column tile; what is left is on M6 where the row tiles'
   buses turn toward the column tile's west edge. The trial's detailed route had 18,134,
-  4,579, 3,731, 2,598 and 2,363 violations after iterations 0 to 4. The top's run on the
-  column tile's final views (run 41) was started at the end of this session and has not
-  finished.
+  4,579, 3,731, 2,598 and 2,363 violations after iterations 0 to 4. The west pins now go
+  in tile order (ports 12 to 15, which feed tile 3, at tile 3's height), which in trials
+  on interim views cut the overflow from 26,109 to 24,255 and halved it over tile 2's
+  east end (runs/29_rebuild_eco_rounds.rst). The top has no routed database: run 41 was
+  lost with its build folder.
 - The west arm's north strip came out 12.07 um wide on run 17. The strips are now
   11.8 um, which leaves 11.94 um there once the top is placed again.
 - The column tile is 0.72 of the row tile's height, so the L outline leaves the
