@@ -1,4 +1,4 @@
-Runs 41 to 43: rebuild from a clean build, ECO detours, row-tile straps, top pin order
+Runs 41 to 44: rebuild from a clean build, ECO detours, row-tile straps, top pin order
 =====================================================================================
 
 The build folder was empty at the start of this session, so every level was built again
@@ -169,4 +169,20 @@ stand in the channel between tiles 0 and 1. The tile order is committed in
 Not done
 --------
 
-RESULT_OPEN
+- Column tile: whole sign-off (``signoff run signoff/xb_col_tile.toml -j 10 --record``) of
+  the second round's database: 24 checks pass (lock, design, bench, coverage, equiv, lvs,
+  drc, ir, routing, mutants, gatesim, corners among them); slack open (setup -1.040 ns SS,
+  -0.903 ns TT, -0.848 ns FF; output setup -59.9 ps SS, gnt_col[45]) and electrical open
+  (1,720 pins over the slew limit at SS, 2.56 ns worst); it failed only on the pending
+  row of its missing record, which is now removed. A rerun with the row removed was started at the end of the session.
+- The column tile's detours: the ECO's global route is to be given the capacity that the
+  routed wires leave, and nets longer than twice their estimate are to be routed again.
+  Its SLVT share (29.1%) is over the limit.
+- The row tile's output misses (-82.5 ps at SS) and its six M4 violations at
+  register-file pins.
+- Top run 44 (``make flow-chervil_xb-gds`` on this session's tile views, west pins in
+  tile order): placement -826.9 ps, clock tree -930.1 ps, global route -830.1 ps (TNS
+  -143.8 ns, hold -86.8 ps) with 22,054 overflow after ten rounds (M6 17,123, M4 2,210,
+  M5 1,341). The setup misses are the column tile's own read-bus paths, which its timing
+  view carries from its ``rd_data`` inputs. The run reached detailed routing at the end
+  of the session; no top GDS, whole sign-off or flat timing on final databases.

@@ -106,4 +106,7 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 42   row tile, ECO second round, final      final        -82.7   -0.36   +2.0               6       10,377    57,020  29_rebuild_eco_rounds
 43a  top, interim views, port order         grt          -141.5  -1.42   -86.9    26,109                              29_rebuild_eco_rounds
 43b  top, interim views, tile order         grt          -82.3   -1.21   -69.3    24,255                              29_rebuild_eco_rounds
+44   top, final tile views, tile order      place        -826.9  -101.0  -26.8                      95,371            29_rebuild_eco_rounds
+44   top, clock tree                        cts          -930.1  -145.2  +6.4                       95,844            29_rebuild_eco_rounds
+44   top, global route, ten rounds          grt          -830.1  -143.8  -86.8    22,054                              29_rebuild_eco_rounds
 ===  =====================================  ===========  ======  ======  =======  ========  ======  ========  ======  =========================

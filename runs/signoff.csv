@@ -1,4 +1,21 @@
 name,figure,value
+xb_col_tile,bench_flits_per_column_cycle,0.9281
+xb_col_tile,bench_stall_other_columns_flits_per_cycle,0.9399
+xb_col_tile,bench_starved_packet_wait_cycles,133
+xb_col_tile,bench_unbalanced_flits_per_column_cycle,0.8362
+xb_col_tile,bench_zero_load_latency_cycles,8
+xb_col_tile,cell_area_um2,7439.47
+xb_col_tile,core_area_um2,13695.9
+xb_col_tile,die_area_um2,14206.8
+xb_col_tile,excepted_endpoints,0
+xb_col_tile,exceptions,2
+xb_col_tile,hold_slack_ns,0.000933
+xb_col_tile,period_ns,1.176
+xb_col_tile,power_mw,17.0509
+xb_col_tile,setup_slack_ns,-1.03972
+xb_col_tile,synth_cells,47558
+xb_col_tile,timed_endpoints,19788
+xb_col_tile,wire_length_um,762982
 xb_row_tile,bench_flits_per_column_cycle,0.9281
 xb_row_tile,bench_stall_other_columns_flits_per_cycle,0.9399
 xb_row_tile,bench_starved_packet_wait_cycles,133
