@@ -174,7 +174,7 @@ Not done
   drc, ir, routing, mutants, gatesim, corners among them); slack open (setup -1.040 ns SS,
   -0.903 ns TT, -0.848 ns FF; output setup -59.9 ps SS, gnt_col[45]) and electrical open
   (1,720 pins over the slew limit at SS, 2.56 ns worst); it failed only on the pending
-  row of its missing record, which is now removed. A rerun with the row removed was started at the end of the session.
+  row of its missing record, which is now removed. The rerun with the row removed (``-j 8 --record``) gave ``SIGNOFF OPEN xb_col_tile`` (24 passed; open: slack, electrical), recorded in runs/signoff.csv.
 - The column tile's detours: the ECO's global route is to be given the capacity that the
   routed wires leave, and nets longer than twice their estimate are to be routed again.
   Its SLVT share (29.1%) is over the limit.

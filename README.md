@@ -53,7 +53,7 @@ rest on the kit's typical-only macro views and are estimates.
 | Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
 | Global route overflow | none | row tile 0, setup -107.4 ps after repair (run 42; -73.1 ps in run 25); column tile 182 after 12 rounds, where the flow stops and leaves the rest to detailed routing, setup -284 ps (run 39, open); top 24,255 after ten rounds on interim views with the west pins in tile order (trial 43b; 26,109 in port order, trial 43a), open | runs/29_rebuild_eco_rounds.rst, runs/27_col_crossbar_order.rst |
 | Whole sign-off, row tile | SIGNOFF PASS | OPEN: 24 checks pass (drc, lvs, ir, equiv, gatesim, power, mutants among them); open and listed in signoff/pending: slack (-82.5 ps at SS, -48.4 ps at TT, -27.8 ps at FF on request outputs, register setup and hold met), electrical (17 scan-enable pins at 330.5 ps at FF), routing (6 router violations at register-file pins) | runs/29_rebuild_eco_rounds.rst, run 42 |
-| Whole sign-off, column tile and top | SIGNOFF PASS | column tile SIGNOFF FAIL on its pending record row alone, which is now removed: 24 checks pass (drc, lvs, ir, routing, equiv, gatesim, mutants among them); open and listed in signoff/pending: slack (-1.040 ns at SS, -0.903 ns at TT, -0.848 ns at FF; outputs -59.9 ps at SS), electrical (1,650 to 1,720 pins over the slew limit, 2.56 ns worst, on detoured read-bus trunks). Top: not run; run 44 on this session's tile views reached detailed routing at the end of the session | runs/29_rebuild_eco_rounds.rst, run 39 with its second ECO round |
+| Whole sign-off, column tile and top | SIGNOFF PASS | column tile OPEN: 24 checks pass (drc, lvs, ir, routing, equiv, gatesim, mutants among them); open and listed in signoff/pending: slack (-1.040 ns at SS, -0.903 ns at TT, -0.848 ns at FF; outputs -59.9 ps at SS), electrical (1,650 to 1,720 pins over the slew limit, 2.56 ns worst, on detoured read-bus trunks). Top: not run; run 44 on this session's tile views reached detailed routing at the end of the session | runs/29_rebuild_eco_rounds.rst, run 39 with its second ECO round |
 | Top clock tree against the tiles | within 30 ps | -5.2 to +4.8 ps (SS), -4.5 to +7.3 ps (FF), on the placed top of run 17 | runs/19_top_clock_tree.rst, run 27 |
 
 
