@@ -34,6 +34,10 @@ set top_layer M6
 set place_density 0.52
 set slvt_share 0.23
 set scan_chains 4
+# Scan-enable leaves with more SE pins than this are split by place at placement (run 57a's
+# routed tile had 172 to 227 SE pins over the slew limit, on leaves that the row selects'
+# stripes spread over the crossbar).
+set enable_fanout 24
 set scan_first_chain 0
 
 # Cells placed ahead of global placement: script and procedure
