@@ -42,7 +42,85 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# M6 over the row tiles
+# The router halves a layer's capacity in every gcell above a macro's obstruction on the layer
+# below, where its default via is wider than 0.8 of its track pitch (a "transition layer",
+# kept free for fat vias). M6 is such a layer and the row tile's abstract blocks all of M5, so
+# M6 over the row tiles, the only horizontal layer there, got 4 tracks a gcell where the
+# detailed router has 8, and only the top's power vias go down to M5 there. On run 59a's
+# clock tree, the same routing without rounds on the tile's abstract without its M5
+# obstruction (and M5 blocked by the top instead) gave M6 2,643,379 tracks against 1,370,348
+# and 19,786 overflow against 40,256 (runs/38_top_routing_trials.rst).
+# So the global route alone sees each row tile through a copy of its abstract named
+# xb_row_tile_grt without the M5 obstruction, with M5 blocked over the tile by the top except
+# a band of 0.6 um along each edge, where the tile's pins are. The tiles go back to their
+# own abstract before anything else reads the database, so the guides stand and the
+# detailed router sees the tile as it is.
+proc grt_abstract {lef} {
+    set in [open $lef]
+    set text [read $in]
+    close $in
+    set text [string map {"MACRO xb_row_tile\n" "MACRO xb_row_tile_grt\n" "END xb_row_tile\n" "END xb_row_tile_grt\n"} $text]
+    set count [regsub {    LAYER M5 ;\n     RECT [^\n]*\n(  END)} $text {\1} text]
+    if {$count != 1} {
+        puts "Error: the row tile's abstract has no single M5 obstruction to leave out"
+        exit 1
+    }
+    return $text
+}
+set grt_lef $build/xb_row_tile_grt.lef
+set out [open $grt_lef w]
+puts -nonewline $out [grt_abstract [lindex $macro_lefs 0]]
+close $out
+read_lef $grt_lef
+# The copy gets the tile's timing views under its own name, since timing follows each swap.
+proc grt_copy {from to map} {
+    set in [open $from]
+    set text [read $in]
+    close $in
+    set out [open $to w]
+    puts -nonewline $out [string map $map $text]
+    close $out
+}
+foreach corner [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow fast"}] {
+    set lib [lindex $macro_libs($corner) 0]
+    set tag [dict get {slow SS typical TT fast FF} $corner]
+    grt_copy $lib $build/xb_row_tile_grt_$tag.lib [list "library (xb_row_tile_$tag)" "library (xb_row_tile_grt_$tag)" \
+        {cell ("xb_row_tile")} {cell ("xb_row_tile_grt")}]
+    read_liberty -corner $corner $build/xb_row_tile_grt_$tag.lib
+}
+set block [ord::get_db_block]
+set row_master [[ord::get_db] findMaster xb_row_tile]
+set grt_master [[ord::get_db] findMaster xb_row_tile_grt]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set band [expr {int(0.6 * [$block getDbUnitsPerMicron])}]
+set grt_tiles {}
+set grt_blocks {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $row_master} {
+        if {![$inst swapMaster $grt_master]} {
+            puts "Error: [$inst getName] takes no copy of its abstract"
+            exit 1
+        }
+        lappend grt_tiles $inst
+        set box [$inst getBBox]
+        lappend grt_blocks [odb::dbObstruction_create $block $m5 [expr {[$box xMin] + $band}] \
+            [expr {[$box yMin] + $band}] [expr {[$box xMax] - $band}] [expr {[$box yMax] - $band}]]
+    }
+}
+puts "grt: [llength $grt_tiles] row tiles seen without their M5 obstruction"
+
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/7_grt_congestion.rpt -verbose
+
+foreach obstruction $grt_blocks {
+    odb::dbObstruction_destroy $obstruction
+}
+foreach inst $grt_tiles {
+    if {![$inst swapMaster $row_master]} {
+        puts "Error: [$inst getName] does not take its own abstract back"
+        exit 1
+    }
+}
 
 global_connect
 write_stage $build/7_grt.odb
