@@ -1,46 +1,14 @@
 # Top global route
 #
-# The buses between the tiles leave overflow on M6 that rerouting rounds no longer reduce
-# after about ten, so the top routes with ten rounds and goes on with the overflow left.
-# Repair follows in the ECO stage, as in the column tile.
+# Ten rounds of rerouting, then setup and hold repair on the global route's parasitics and
+# an incremental route of the nets that the repair changes. Overflow that ten rounds leave
+# is left to the detailed router.
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 
 read_kit
 read_db $build/6_cts.odb
 source $platform/setRC.tcl
-
-set reports $build/reports
-file mkdir $reports
-
-# Clocks and port budgets
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
-
-# Layer adjustments
-# M6 and M7 carry only the long wires over the tiles and keep all their tracks. The router
-# gives the layer right above a tile's obstructions 3 of the 8 tracks of a gcell with a
-# tenth held back (M6 over the row tiles, M7 over the column tile), and M6 over the row
-# tiles 4 with none. That layer is the only way across a tile in its direction. The layer
-# above the top gets zero capacity so that M7 can turn over the column tile.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.1
-set_global_routing_layer_adjustment M4 0.2
-set_global_routing_layer_adjustment M5 0.1
-set_global_routing_layer_adjustment M6-$top_layer 0.0
-set tech [[ord::get_db] getTech]
-set above [[$tech findRoutingLayer [expr {[[$tech findLayer $top_layer] getRoutingLevel] + 1}]] getName]
-set_routing_layers -signal M2-$above -clock M4-$above
-set_global_routing_layer_adjustment $above 1.0
-
-# Clock nets on the default rule
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
 
 # M6 over the row tiles
 # The router halves a layer's capacity in every gcell above a macro's obstruction on the layer
@@ -54,8 +22,10 @@ foreach net [[ord::get_db_block] getNets] {
 # So the global route alone sees each row tile through a copy of its abstract named
 # xb_row_tile_grt without the M5 obstruction, with M5 blocked over the tile by the top except
 # a band of 0.6 um along each edge, where the tile's pins are. The tiles go back to their
-# own abstract before anything else reads the database, so the guides stand and the
-# detailed router sees the tile as it is.
+# own abstract before the database is written, so the guides stand and the detailed
+# router sees the tile as it is. The swap comes before any parasitics are estimated,
+# since a repair stops (EST-0104) on the nets that a later swap leaves invalid, and the
+# copies carry the tile's timing views, so timing and repair read the same arcs.
 proc grt_abstract {lef} {
     set in [open $lef]
     set text [read $in]
@@ -110,7 +80,60 @@ foreach inst [$block getInsts] {
 }
 puts "grt: [llength $grt_tiles] row tiles seen without their M5 obstruction"
 
+
+set reports $build/reports
+file mkdir $reports
+
+# Clocks and port budgets
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+
+# Layer adjustments
+# M6 and M7 carry only the long wires over the tiles and keep all their tracks: the layer
+# right above a tile's obstructions is the only way across it in its direction (M6 over
+# the row tiles, M7 over the column tile, which the router halves as above). The layer
+# above the top gets zero capacity so that M7 can turn over the column tile.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.1
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5 0.1
+set_global_routing_layer_adjustment M6-$top_layer 0.0
+set tech [[ord::get_db] getTech]
+set above [[$tech findRoutingLayer [expr {[[$tech findLayer $top_layer] getRoutingLevel] + 1}]] getName]
+set_routing_layers -signal M2-$above -clock M4-$above
+set_global_routing_layer_adjustment $above 1.0
+
+# Clock nets on the default rule
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/7_grt_congestion.rpt -verbose
+
+# Repair on the global route's parasitics
+# With no repair after the clock tree, run 61's copy of run 59a's tree read -232.9 ps of
+# setup and -29.6 ps of hold at global route: a column tile grant driving 67 fF of wire to
+# row tile 2, and egr_ready behind the 247 ps of hold buffers that the tree stage's repair
+# put in on placement estimates, where the egress stage's clock read later than it does on
+# the route. The router still sees the tiles' copies, so the incremental route of the nets
+# that the repairs change counts M6 as the first route did. They keep the repeaters (no
+# buffer removal) and clone no gates, as in the clock tree stage.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin 0 -repair_tns 50 -max_passes 8 -skip_gate_cloning -skip_buffer_removal
+unset_dont_use {HB*_ASAP7_75t_*}
+repair_timing -hold -hold_margin 8
+detailed_placement -max_displacement {2500 300}
+check_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_grt_congestion_timing.rpt
 
 foreach obstruction $grt_blocks {
     odb::dbObstruction_destroy $obstruction
