@@ -205,3 +205,54 @@ Not done
 - Whether the crossbar's trunks stay straight on the routed tile was not measured; the
   script that compares each net's routed length with its pins' box failed on the wire
   length call and was not repaired.
+
+Run 60: scan-enable leaves split by place
+-----------------------------------------
+
+Run 60 (commit 4e8a400) sets ``enable_fanout 24`` in the column tile's settings, so that
+placement splits every scan-enable leaf with more than 24 SE pins into groups by place,
+each behind a buffer at its centre, as the row tile does. It is the cause-level fix for
+run 57a's 172 to 227 SE pins over the slew limit. The tile was built again from its
+floorplan with ``make flow-xb_col_tile-views FLOW_THREADS=4``, its routing stages on six
+threads (now pinned in ``flow/Makefile.inc``), and the final stage again reads the
+detailed route::
+
+    Scan-enable leaves split: 32, into 140 groups
+
+The detailed route converged by itself in ten iterations (29,363, 10,273, 10,015, 701, 84,
+35, 13, 11, 11, 0).
+
+=========================  ==============  ==============
+Column tile                Run 57a         Run 60
+=========================  ==============  ==============
+Placement WNS / TNS        -27.9 / -1.32   -25.1 / -0.89
+Clock tree WNS / TNS       -47.8 / -6.31   -49.4 / -6.63
+Global route WNS / TNS     -44.3 / -3.92   -42.1 / -4.40
+Global route hold          -4.5            -7.2
+Overflow                   0               0
+Final setup at SS / TNS    -105.9 / -19.30 -90.8 / -18.77
+Final setup at FF          +58.3           +60.0
+Final hold at SS / FF      +15.0 / -3.4    +12.6 / +1.9
+SLVT                       22.9%           23.0% (9,368 of 40,809 cells)
+Utilisation                50%             51% (4,936 um2)
+=========================  ==============  ==============
+
+Slack is in ps and TNS in ns. The views' mean clock arrivals at the registers are 203.8,
+155.7 and 127.7 ps at SS, TT and FF.
+
+Whole sign-off on run 60's final database (``signoff run signoff/xb_col_tile.toml --out
+build/signoff-runs/col60``)::
+
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 13 pins over; worst column[9].u_buffer/_1840_/B 0.5935 ns (at most 0.32)
+        fail slew/func/TT: 3 pins over; worst column[9].u_buffer/_1840_/B 0.4926 ns (at most 0.32)
+        fail slew/func/FF: 3 pins over; worst column[9].u_buffer/_1840_/B 0.4508 ns (at most 0.32)
+    OPEN  slack        28 of 30 items passed
+        fail setup/func/SS: -0.092211 ns (at least 0), req_single[213] to u_match.gnt_col_n[31]$_SDFF_PP1_/D; 454 of 4530 endpoints miss, by 18.68 ns in all
+        fail output_setup/func/SS: -0.023711 ns (at least 0), column[6].u_buffer/col_data_n[4]$_DFF_P_/QN to col_data[388]; 113 of 1172 endpoints miss, by 0.5467 ns in all
+
+The shift mode shows the same slews. No SE pin misses any more. At SS ten of the 13 pins
+are loads of ``issued[9]``, one NAND2x2 of the match that drives gates spread down
+column 9's stripe; the others are ``column[13].u_buffer/col_data_n[55]`` (D, 464.9 ps),
+``wire450/A`` (342.4 ps) and one scan input (323.1 ps). Hold now passes at every corner. drc, lvs, routing, ir, equiv, bench,
+gatesim, power, mutants and the other checks pass.
