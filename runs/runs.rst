@@ -185,4 +185,13 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 59   top, global route                      grt (stop)   -278.4  -6.92   -48.2    5,060                               38_top_routing_trials
 59a  top, repeaters kept by repair          cts          -203.5  -21.03  +7.1                       105,156           38_top_routing_trials
 59a  top, global route                      grt (stop)   -180.9  -4.89   -88.6    6,994                               38_top_routing_trials
+60   column tile, enable leaves split       place        -25.1   -0.89   +0.9                       4,794             37_col_tile_closure
+60   column tile, clock tree                cts          -49.4   -6.63   +8.3                       4,936             37_col_tile_closure
+60   column tile, global route              grt          -42.1   -4.40   -7.2     0                                   37_col_tile_closure
+60   column tile, final on the route        final        -90.8   -18.77  +1.9               0       4,936     40,809  37_col_tile_closure
+61   top, M6 at its real capacity           grt          -232.9  -5.53   -29.6    896                                 40_top_route
+61   top, detailed route and final          final        -192.4  -9.82   -32.7              29      105,156   18,687  40_top_route
+62   top, final tile views (56, 60)         cts          -197.3  -20.09  +7.3                       105,161           40_top_route
+62   top, global route and repair           grt          -149.7  -7.82   -15.8    919               105,238           40_top_route
+63   top, M6 pairs off the pin rows         grt          -156.0           -2.6     539                                 40_top_route
 ===  =====================================  ===========  ======  ======  =======  ========  ======  ========  ======  =========================

@@ -46,12 +46,12 @@ rest on the kit's typical-only macro views and are estimates.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | top 28 of 30 (93.3%) and 20 of 20 in control logic on the column buffer change's RTL, 26 of 30 before the tests of the rewind and close terms; row tile 27 of 30 and 18 of 20, 26 of 30 and 18 of 20 before those tests (29 of 30 on the base RTL) | `signoff run signoff/chervil_xb.toml --only lock,design,bench,mutants` and the same with `signoff/xb_row_tile.toml`, on the bench of commit f4be2a2 |
 | Murphi models (credit scheme, row pipeline) | no error | no error, 378,352 and 16,734 states | `make model`, [doc/model_checking.rst](doc/model_checking.rst) |
 | Placed setup slack, row tile | no worse than -59 ps | -23.8 ps placed (TNS -0.28 ns), -7.2 ps after the clock tree, -32.3 ps at global route (run 56, the same as run 54; new outline, column buffer change); base revision -9.2 ps placed (run 48) | runs/39_row_tile_route.rst, runs/36_outline_row_tile.rst |
-| Placed setup slack, column tile | no worse than -59 ps | -27.9 ps placed (TNS -1.32 ns), -47.8 ps after the clock tree, -44.3 ps at global route with no overflow (run 57a); run 53c had -44.2, -73.5 and -186.5 ps | runs/37_col_tile_closure.rst |
+| Placed setup slack, column tile | no worse than -59 ps | -25.1 ps placed (TNS -0.89 ns), -49.4 ps after the clock tree, -42.1 ps at global route with no overflow (run 60); run 57a had -27.9, -47.8 and -44.3 ps | runs/37_col_tile_closure.rst |
 | Placed setup slack, top | no worse than -59 ps | -62.5 ps (TNS -0.15 ns) on interim views of row tile run 56's global route (run 58, an estimate); -826.9 ps on the routed tiles' views of runs 42 and 39 (run 44), where the column tile's view carries its routed misses | runs/39_row_tile_route.rst, runs/30_top_first_gds.rst |
 | Routed setup slack, row tile | no worse than 0 at sign-off | -20.2 ps at SS on three request outputs of row 0 (3 of 548 outputs), TT and FF met; register setup and hold met at every corner (open; run 48 had -53.2 ps) | whole `signoff run signoff/xb_row_tile.toml` on run 56, runs/39_row_tile_route.rst |
-| Utilisation at placement | 52% row tile, 50% column tile | row tile 52.3% placed and 53.8% final (run 56); column tile 50.4% final (run 57a) | `scripts/check_utilisation.tcl` on the placed and final databases, runs/39_row_tile_route.rst, runs/37_col_tile_closure.rst |
+| Utilisation at placement | 52% row tile, 50% column tile | row tile 52.3% placed and 53.8% final (run 56); column tile 50.4% final (run 57a), 51% in run 60's final report (4,936 um2) | `scripts/check_utilisation.tcl` on the placed and final databases, runs/39_row_tile_route.rst, runs/37_col_tile_closure.rst |
 | Top channels | at most 12 um | 9.91 to 11.94 um on the final database (12.07 um at the west arm's north strip in run 17, before the strips went to 11.8 um) | `make checks` (scripts/check_channels.tcl) on run 44 |
-| SLVT share of cells | at most 25% | row tile 24.2% (run 56), column tile 22.9% (run 57a), both on their final databases; top 5.0% (run 44, base revision) | `scripts/check_slvt.tcl` |
+| SLVT share of cells | at most 25% | row tile 24.2% (run 56), column tile 22.9% (run 57a) on their final databases, and 23.0% (9,368 of 40,809 cells) in run 60's final report; top 5.0% (run 44, base revision) | `scripts/check_slvt.tcl` |
 | Outline | L around the statistics block in the northeast quarter; bounding box at most 141,264 um2 | notch of 137.1 x 303.8 um, the whole quarter (137.1 x 295.7 um) and more; bounding box 274.212 x 591.300 um, 162,142 um2 (open) | top floorplan of run 54 on interim views, runs/36_outline_row_tile.rst |
 | Cells at synthesis | estimates 21,000 row tile, 23,000 column tile, 10,000 top | 54,577, 48,207, 8,960 | the synthesis of runs 13, 11 and 15 (runs/09_pool_depth.rst) |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100%, one unreachable case excluded | `signoff run signoff/chervil_xb.toml --only coverage` |
@@ -95,8 +95,14 @@ Where each level stands on the current RTL:
 - ECO revision's row tile: the floor stage on run 56's database adds 98 cells and moves
   50, routes 196 nets and converges to the base's three markers; its whole sign-off
   passes 26 checks, `frozen` and `equiv` among them, with the mask registers at -22.4 ps.
-- Column tile, routed (run 57a, runs/37_col_tile_closure.rst): global route without overflow at -44.3 ps at SS, detailed route converges to no violation, final -105.9 ps at SS (TNS -19.30 ns) and -3.4 ps of hold at FF on the detailed route, SLVT 22.9%, utilisation 50.4%, 228 slew misses on the scan-enable tree. Its whole sign-off passes 23 checks (drc, lvs, routing, ir, equiv, gatesim, mutants among them) and is open on slack (-106.9 ps at SS, outputs -24.8 ps, hold -3.4 ps at FF) and electrical (172 to 227 scan-enable pins over the slew limit).
-- Top: placed and globally routed, not yet routed in detail. On interim tile views (runs 58 to 58e) the tree balances every tile to within 10 ps of the top's registers, and global route leaves 5,615 overflow (run 58d, from 27,381 in run 58a), setup -256.1 ps and hold -86.8 ps on global-route parasitics. On the routed tiles' views of runs 56 and 57a (runs 59 and 59a) the tree puts every tile within 10 ps of the top's registers' mean at SS and FF, and global route reads 6,994 overflow, -180.9 ps and -88.6 ps of hold once setup repair keeps the repeaters (run 59a); the worst paths start at the egress stage's `col_stop` flops.
+- Column tile, routed (run 60, runs/37_col_tile_closure.rst): scan-enable leaves split by
+  place, global route without overflow at -42.1 ps at SS, detailed route converges to no
+  violation, final -90.8 ps at SS (TNS -18.77 ns) on the detailed route, hold met at
+  every corner, SLVT 23.0%, utilisation 51%. Its whole sign-off passes 24 checks (drc,
+  lvs, routing, ir, equiv, gatesim, power, mutants among them) and is open on slack
+  (-92.2 ps at SS, outputs -23.7 ps) and electrical (13 pins over the slew limit at SS,
+  ten of them loads of one match net, `issued[9]`; no scan-enable pin).
+- Top: placed and globally routed, not yet routed in detail. On interim tile views (runs 58 to 58e) the tree balances every tile to within 10 ps of the top's registers, and global route leaves 5,615 overflow (run 58d, from 27,381 in run 58a), setup -256.1 ps and hold -86.8 ps on global-route parasitics. On the routed tiles' views of runs 56 and 57a (runs 59 and 59a) the tree puts every tile within 10 ps of the top's registers' mean at SS and FF, and global route reads 6,994 overflow, -180.9 ps and -88.6 ps of hold once setup repair keeps the repeaters (run 59a); the worst paths start at the egress stage's `col_stop` flops. With M6 seen at its real capacity over the row tiles (the route swaps each row tile to a copy of its abstract without the M5 obstruction), run 61 on run 59a's tree left 896 overflow, and its detailed route converged by itself to 29 violations, all under row tile 2's south-edge pins where a VSS strap of the top's M6 covered the pin row; routed, it read -192.4 ps at SS and -32.7 ps of hold. Runs 62 and 63 (final tile views of runs 56 and 60; repair on the global route's parasitics; run 63 with the M6 pairs moved off the pin rows) read -149.7 and -156.0 ps with 919 and 539 overflow at global route; both stopped in detailed routing when the machine stopped (runs/40_top_route.rst).
 
 The project's stages go from synthesis through placement, clock tree, global and
 detailed routing, ECO rounds (Vt swaps, then repair with new routes for what changed),
@@ -118,21 +124,21 @@ Open, and listed in [signoff/pending](signoff/pending):
   of the top's grid found that the M6 straps of the top miss the short M5 supply pins
   along the south edge of row tiles 2 and 3 (VDD) and 3 (VSS), which the tile's own ir
   run counts as fed; this was not changed.
-- The column tile (runs 57 and 57a, runs/37_col_tile_closure.rst) now places each
+- The column tile (runs 57, 57a and 60, runs/37_col_tile_closure.rst) places each
   column's 16 row-select flops in its own crossbar stripe, swaps thresholds on the
   global route's parasitics (SLVT back to LVT where there is slack, then the failing
-  paths to SLVT, 22.9%) and places at a density of 0.52, so that the match's grant logic
-  no longer packs into one spot. Its global route has no overflow and reads -44.3 ps at
-  SS (run 53c: -186.5 ps and one overflow), against the aim of about 20 ps, and its
-  detailed route converges by itself to no violation. Extracted, it reads -105.9 ps at
-  SS and -3.4 ps of hold at FF: the request-to-grant paths are about 20 gates deep and
-  each gate reads a little more load than on the global route. The tile's own ECO by
-  sizes, Vt swaps and hold buffers reached -70.7 ps on estimates, but legalisation moved
-  727 cells round the larger ones and their nets, routed again through the routed tile,
-  took the final extraction to -624.9 ps, so the final stage reads the detailed route.
-  228 pins miss the 320 ps slew limit, 224 of them scan-enable pins up to 421 ps, whose
-  leaves the select flops' stripes spread over the crossbar. SLVT (22.9%) and
-  utilisation (50.4%) pass. The base revision's column tile (runs 36 to 49) was
+  paths to SLVT), places at a density of 0.52, and since run 60 splits scan-enable
+  leaves by place. Its global route has no overflow and reads -42.1 ps at SS, against
+  the aim of about 20 ps, and its detailed route converges by itself to no violation.
+  Extracted, it reads -90.8 ps at SS: the request-to-grant paths are about 20 gates
+  deep and each gate reads a little more load than on the global route. The tile's own
+  ECO by sizes, Vt swaps and hold buffers reached -70.7 ps on estimates in run 57a, but
+  legalisation moved 727 cells round the larger ones and their nets, routed again
+  through the routed tile, took the final extraction to -624.9 ps, so the final stage
+  reads the detailed route. 13 pins miss the 320 ps slew limit at SS, ten of them loads
+  of `issued[9]`, one NAND2x2 of the match that drives gates down column 9's stripe
+  (593.5 ps); the scan-enable pins (172 to 227 in run 57a) pass now. Hold, SLVT (23.0%)
+  and utilisation (51%) pass. The base revision's column tile (runs 36 to 49) was
   wire-bound with its three-entry buffers, and its records are runs/25_col_crossbar_grid.rst to runs/29_rebuild_eco_rounds.rst.
 - The top on the new outline has been placed and globally routed only on interim tile
   views (runs 58 to 58e, runs/39_row_tile_route.rst and runs/38_top_routing_trials.rst).
