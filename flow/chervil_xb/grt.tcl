@@ -1,6 +1,6 @@
 # Top global route
 #
-# Ten rounds of rerouting, then setup and hold repair on the global route's parasitics and
+# Ten rounds of rerouting, then electrical, setup and hold repair on the global route's parasitics and
 # an incremental route of the nets that the repair changes. Overflow that ten rounds leave
 # is left to the detailed router.
 
@@ -128,6 +128,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 global_route -start_incremental -allow_congestion
+# Electrical repair on the same parasitics. Run 61, routed without it, left 167 pins over
+# the 320 ps slew limit at SS (wire12821/A at 797.5 ps): long wires between the tiles whose
+# repeaters the clock tree stage placed on placement estimates.
+repair_design -slew_margin 20 -cap_margin 10
+report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_passes 8 -skip_gate_cloning -skip_buffer_removal
 unset_dont_use {HB*_ASAP7_75t_*}
 repair_timing -hold -hold_margin 8
