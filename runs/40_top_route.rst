@@ -158,3 +158,31 @@ Run 63 built the top with this grid on the same views as run 62 (in a worktree o
 own): the global route left 539 overflow (run 62: 919), and after repair the stage read -156.0 ps at SS and
 -2.6 ps of hold. Its detailed route was starting when the machine stopped; no routed
 database of run 63 was written.
+
+Run 64: every level again from an empty build folder
+----------------------------------------------------
+
+Run 64 builds every level on a new machine, with build/ empty, from commit 598b158 on
+(``make -j3 flow-xb_row_tile-views flow-xb_col_tile-views flow-chervil_xb-synth
+FLOW_THREADS=4 FLOW_ROUTE_THREADS=8``, then the top). The tiles came out as before, stage
+for stage:
+
+=============================  ==================================  ==================================
+SS setup, ps (TNS ns), hold    row tile (run 56)                   column tile (run 60)
+=============================  ==================================  ==================================
+placement                      -23.8 (-0.28), -1.3                 -25.1 (-0.89), +0.9
+clock tree                     -7.2 (-0.03), +6.8                  -49.4 (-6.63), +8.3
+global route                   -32.3 (-0.10), +5.3                 -42.1 (-4.40), -7.2
+detailed route                 3 violations                        0 violations
+final                          -20.4 (-0.04), +0.1                 -90.8 (-18.77), +1.9
+=============================  ==================================  ==================================
+
+The views carry the same clock insertions (column tile 203.8, 155.7 and 127.7 ps at SS,
+TT and FF). The column tile's whole sign-off (``signoff run signoff/xb_col_tile.toml``)
+passes 25 checks, the record among them, and is open on slack (-92.2 ps at SS, outputs
+-23.7 ps) and electrical (13 pins at SS, ten of them loads of ``issued[9]`` at up to
+593.5 ps), as in run 60.
+
+The row tile took 4 h 14 min to its views (its two ECO rounds 1 h 52 min of it, their
+detailed routes up to 50 rounds on guides), and the column tile 2 h 45 min, its detailed
+route 1 h 40 min on six threads.

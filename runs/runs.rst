@@ -194,4 +194,6 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 62   top, final tile views (56, 60)         cts          -197.3  -20.09  +7.3                       105,161           40_top_route
 62   top, global route and repair           grt          -149.7  -7.82   -15.8    919               105,238           40_top_route
 63   top, M6 pairs off the pin rows         grt          -156.0           -2.6     539                                 40_top_route
+64   row tile, empty build, as run 56       final        -20.4   -0.04   +0.1               3       11,955            40_top_route
+64   column tile, empty build, as run 60    final        -90.8   -18.77  +1.9               0       4,936             40_top_route
 ===  =====================================  ===========  ======  ======  =======  ========  ======  ========  ======  =========================
