@@ -186,3 +186,32 @@ passes 25 checks, the record among them, and is open on slack (-92.2 ps at SS, o
 The row tile took 4 h 14 min to its views (its two ECO rounds 1 h 52 min of it, their
 detailed routes up to 50 rounds on guides), and the column tile 2 h 45 min, its detailed
 route 1 h 40 min on six threads.
+
+The top of run 64 (commit 1a0e869; the grid of run 63; routing stages on twelve threads)
+placed at -248.1 ps at SS (-230.7 ps before repair, hold -19.0 ps). Its clock tree put
+every tile within 12.1 ps of the top's registers' mean (slow mean 682.9 ps, spread 20.5
+ps; fast mean 448.8 ps, spread 26.0 ps) and read -187.4 ps (TNS -21.25 ns) with +7.4 ps of
+hold after 2,746 hold buffers. The first global route left 642 overflow with 794,450 um of
+wire, and read -279.8 ps and -14.4 ps of hold.
+
+Its worst path at global route ran from the column tile's ``gnt_col[40]``, whose pin
+drives 82.7 fF (352 ps), through one BUFx3 whose wire to row tile 2 took 696 ps, and the
+stage's drive report listed 34 pins over the slew limit, that buffer's input at 1,471 ps.
+Setup repair sizes and swaps thresholds but does not buffer such a wire, so the stage now
+runs ``repair_design`` (slew and capacitance, margins of 20% and 10%) on the global route's
+parasitics ahead of setup and hold repair. Both stages ran on the same clock tree, beside
+each other:
+
+====================================  =====================  =====================
+Top run 64, global route              without repair_design  with repair_design
+====================================  =====================  =====================
+after the first route                 -279.8 ps, -14.4 ps    -279.8 ps, -14.4 ps
+after repair_design                   (none)                 -121.4 ps
+stage's end, setup (TNS)              -433.1 ps (-5.20 ns)   -96.4 ps (-2.96 ns)
+stage's end, hold                     -24.3 ps               -16.2 ps
+pins over the slew limit              34                     3
+====================================  =====================  =====================
+
+``repair_design`` found 126 slew violations and put 149 buffers on 125 nets. The stage
+with it is the one committed (the run without it ran from a worktree of the previous
+commit on a copy of the clock tree).

@@ -196,4 +196,8 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 63   top, M6 pairs off the pin rows         grt          -156.0           -2.6     539                                 40_top_route
 64   row tile, empty build, as run 56       final        -20.4   -0.04   +0.1               3       11,955            40_top_route
 64   column tile, empty build, as run 60    final        -90.8   -18.77  +1.9               0       4,936             40_top_route
+64   top, empty build                       place        -248.1  -0.60   -19.0                      104,246           40_top_route
+64   top, clock tree                        cts          -187.4  -21.25  +7.4                       105,161           40_top_route
+64   top, grt without repair_design         grt          -433.1  -5.20   -24.3    642                                 40_top_route
+64   top, grt with repair_design            grt          -96.4   -2.96   -16.2    642               105,267           40_top_route
 ===  =====================================  ===========  ======  ======  =======  ========  ======  ========  ======  =========================
