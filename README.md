@@ -9,14 +9,15 @@ to columns once per cycle and drives a 16x16 read crossbar into sixteen
 valid/ready egress links on the south edge. The top sits on an L-shaped
 outline around the chip's statistics block.
 
-![Top placed on interim tile views, run 58](runs/chervil_xb_placement.png)
+![Top placed on the routed tiles' views, run 64](runs/chervil_xb_placement.png)
 
 ![Row tile routed, run 56: all layers, each routing layer alone with its wire cover, and the power grid](runs/xb_row_tile_routed.png)
 
-The top's picture is a trial placement on interim views of the tiles (run 58), the
+The top's picture is its placement in run 64, on the views of the routed tiles (row tile
+run 56, column tile run 60), cells coloured by unit; the
 row tile's is its final database (run 56). The placed pictures of the row tile and the
 column tile (runs/xb_row_tile_placement.png, runs/xb_col_tile_placement.png, runs 56 and
-57a) colour the cells by unit, and runs/xb_col_tile_routed.png shows run 57a's route.
+60) colour the cells by unit, and runs/xb_col_tile_routed.png shows run 60's route.
 The top's routed picture in runs/ is still that of the base revision (run 44).
 The pictures are written by `make picture-LEVEL` (scripts/layout_picture.py) from a
 placed database and by `make picture-routed-LEVEL` (scripts/gds_picture.py) from a routed
@@ -47,7 +48,7 @@ rest on the kit's typical-only macro views and are estimates.
 | Murphi models (credit scheme, row pipeline) | no error | no error, 378,352 and 16,734 states | `make model`, [doc/model_checking.rst](doc/model_checking.rst) |
 | Placed setup slack, row tile | no worse than -59 ps | -23.8 ps placed (TNS -0.28 ns), -7.2 ps after the clock tree, -32.3 ps at global route (run 56, the same as run 54; new outline, column buffer change); base revision -9.2 ps placed (run 48) | runs/39_row_tile_route.rst, runs/36_outline_row_tile.rst |
 | Placed setup slack, column tile | no worse than -59 ps | -25.1 ps placed (TNS -0.89 ns), -49.4 ps after the clock tree, -42.1 ps at global route with no overflow (run 60); run 57a had -27.9, -47.8 and -44.3 ps | runs/37_col_tile_closure.rst |
-| Placed setup slack, top | no worse than -59 ps | -62.5 ps (TNS -0.15 ns) on interim views of row tile run 56's global route (run 58, an estimate); -826.9 ps on the routed tiles' views of runs 42 and 39 (run 44), where the column tile's view carries its routed misses | runs/39_row_tile_route.rst, runs/30_top_first_gds.rst |
+| Placed setup slack, top | no worse than -59 ps | -248.1 ps placed (TNS -0.60 ns), -187.4 ps after the clock tree and -96.4 ps (TNS -2.96 ns) at global route after repair, on the routed tiles' views of runs 56 and 60 (run 64, open); -62.5 ps (TNS -0.15 ns) on interim views of row tile run 56's global route (run 58, an estimate); -826.9 ps on the routed tiles' views of runs 42 and 39 (run 44), where the column tile's view carries its routed misses | runs/39_row_tile_route.rst, runs/30_top_first_gds.rst |
 | Routed setup slack, row tile | no worse than 0 at sign-off | -20.2 ps at SS on three request outputs of row 0 (3 of 548 outputs), TT and FF met; register setup and hold met at every corner (open; run 48 had -53.2 ps) | whole `signoff run signoff/xb_row_tile.toml` on run 56, runs/39_row_tile_route.rst |
 | Utilisation at placement | 52% row tile, 50% column tile | row tile 52.3% placed and 53.8% final (run 56); column tile 50.4% final (run 57a), 51% in run 60's final report (4,936 um2) | `scripts/check_utilisation.tcl` on the placed and final databases, runs/39_row_tile_route.rst, runs/37_col_tile_closure.rst |
 | Top channels | at most 12 um | 9.91 to 11.94 um on the final database (12.07 um at the west arm's north strip in run 17, before the strips went to 11.8 um) | `make checks` (scripts/check_channels.tcl) on run 44 |
@@ -56,10 +57,10 @@ rest on the kit's typical-only macro views and are estimates.
 | Cells at synthesis | estimates 21,000 row tile, 23,000 column tile, 10,000 top | 54,577, 48,207, 8,960 | the synthesis of runs 13, 11 and 15 (runs/09_pool_depth.rst) |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100%, one unreachable case excluded | `signoff run signoff/chervil_xb.toml --only coverage` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
-| Global route overflow | none | row tile 0 (run 56), column tile 0 (run 57a); top 5,615 after ten rounds on interim tile views (run 58d; 27,381 in run 58a), 22,054 on the base revision's final views (run 44), open | runs/39_row_tile_route.rst, runs/37_col_tile_closure.rst, runs/38_top_routing_trials.rst |
-| Whole sign-off, row tile | SIGNOFF PASS | run 56: 23 checks pass (drc, lvs, ir at 0.77% and 0.82%, equiv, gatesim, power, electrical, mutants among them); size fails (63,576 cells against at most 63,000) and is listed in signoff/pending; slack (-20.2 ps at SS) and routing (three M4 shorts) are open. The run also failed on the record of figures, since written, and on a stale pending row, since removed | `signoff run signoff/xb_row_tile.toml` on run 56, runs/39_row_tile_route.rst |
-| Whole sign-off, column tile and top | SIGNOFF PASS | column tile run 57a: 23 checks pass (drc, lvs, routing, ir, equiv, gatesim, mutants among them); slack (-106.9 ps at SS, outputs -24.8 ps, hold -3.4 ps at FF) and electrical (172 to 227 scan-enable pins over the slew limit) are open and listed; the run also failed on the record of figures, since written. Top: no whole run on the current RTL yet; the base revision's run 44 was OPEN with slack, electrical, clocks, routing, drc, lvs and ir listed | `signoff run signoff/xb_col_tile.toml` on run 57a (runs/37_col_tile_closure.rst); runs/30_top_first_gds.rst (top, run 44) |
-| Top clock tree against the tiles | within 30 ps | -9.6 to +9.8 ps (SS) and -10.5 to +9.4 ps (FF) from the top's registers' mean, the tiles' pins plus the insertion that their views carry, in the clock-tree stage of run 59 on the routed tiles' views (placement parasitics, not yet measured by `make checks` on a final database); run 44 on the base revision: -40.8 to +31.4 ps (SS) | the clock-tree stage's own report (flow/chervil_xb/cts.tcl), runs/38_top_routing_trials.rst; runs/30_top_first_gds.rst |
+| Global route overflow | none | row tile 0 (run 56), column tile 0 (runs 57a and 60); top 642 after ten rounds on the routed tiles' views (run 64, open; 919 in run 62 before the grid's M6 pairs moved off the tiles' pin rows), 5,615 after ten rounds on interim tile views (run 58d; 27,381 in run 58a), 22,054 on the base revision's final views (run 44), open | runs/39_row_tile_route.rst, runs/37_col_tile_closure.rst, runs/38_top_routing_trials.rst |
+| Whole sign-off, row tile | SIGNOFF PASS | run 64 (the same database as run 56, rebuilt from an empty build folder): SIGNOFF OPEN, 25 checks pass, the record among them, open on size, slack and routing with the same figures as run 56. Run 56: 23 checks pass (drc, lvs, ir at 0.77% and 0.82%, equiv, gatesim, power, electrical, mutants among them); size fails (63,576 cells against at most 63,000) and is listed in signoff/pending; slack (-20.2 ps at SS) and routing (three M4 shorts) are open. The run also failed on the record of figures, since written, and on a stale pending row, since removed | `signoff run signoff/xb_row_tile.toml` on run 56, runs/39_row_tile_route.rst |
+| Whole sign-off, column tile and top | SIGNOFF PASS | column tile run 64 (the same database as run 60): SIGNOFF OPEN, 25 checks pass (drc, lvs, routing, ir, equiv, gatesim, power, mutants and record among them); slack (-92.2 ps at SS, outputs -23.7 ps) and electrical (13 pins over the slew limit at SS) are open and listed. Top: run 61 (run 59a's tree, routed, before the grid's M6 pairs moved) passed 20 checks and was open on slack, electrical, clocks, routing, lvs, drc, goals and levels; run 64 has no whole run yet; the base revision's run 44 was OPEN with slack, electrical, clocks, routing, drc, lvs and ir listed | `signoff run signoff/xb_col_tile.toml` on run 64 (runs/40_top_route.rst, runs/37_col_tile_closure.rst); runs/40_top_route.rst (top, run 61); runs/30_top_first_gds.rst (top, run 44) |
+| Top clock tree against the tiles | within 30 ps | +4.3 to +11.1 ps (SS) and +1.5 to +12.1 ps (FF) from the top's registers' mean, the tiles' pins plus the insertion that their views carry, in the clock-tree stage of run 64 on the routed tiles' views (placement parasitics, not yet measured by `make checks` on a final database); run 44 on the base revision: -40.8 to +31.4 ps (SS) | the clock-tree stage's own report (flow/chervil_xb/cts.tcl), runs/40_top_route.rst; runs/30_top_first_gds.rst |
 | Flat timing across the levels | setup and hold met, tiles' mean clock insertion within 30 ps | slow setup -939.9 ps (column tile's match and read bus), hold -54.4 ps (ingress), tiles' means 72.1 ps apart (SS), 59.4 ps (FF) (open) | `make checks` (scripts/flat_timing.tcl) on the final databases of runs 42, 39 and 44, runs/30_top_first_gds.rst |
 
 
@@ -102,7 +103,7 @@ Where each level stands on the current RTL:
   lvs, routing, ir, equiv, gatesim, power, mutants among them) and is open on slack
   (-92.2 ps at SS, outputs -23.7 ps) and electrical (13 pins over the slew limit at SS,
   ten of them loads of one match net, `issued[9]`; no scan-enable pin).
-- Top: placed and globally routed, not yet routed in detail. On interim tile views (runs 58 to 58e) the tree balances every tile to within 10 ps of the top's registers, and global route leaves 5,615 overflow (run 58d, from 27,381 in run 58a), setup -256.1 ps and hold -86.8 ps on global-route parasitics. On the routed tiles' views of runs 56 and 57a (runs 59 and 59a) the tree puts every tile within 10 ps of the top's registers' mean at SS and FF, and global route reads 6,994 overflow, -180.9 ps and -88.6 ps of hold once setup repair keeps the repeaters (run 59a); the worst paths start at the egress stage's `col_stop` flops. With M6 seen at its real capacity over the row tiles (the route swaps each row tile to a copy of its abstract without the M5 obstruction), run 61 on run 59a's tree left 896 overflow, and its detailed route converged by itself to 29 violations, all under row tile 2's south-edge pins where a VSS strap of the top's M6 covered the pin row; routed, it read -192.4 ps at SS and -32.7 ps of hold. Runs 62 and 63 (final tile views of runs 56 and 60; repair on the global route's parasitics; run 63 with the M6 pairs moved off the pin rows) read -149.7 and -156.0 ps with 919 and 539 overflow at global route; both stopped in detailed routing when the machine stopped (runs/40_top_route.rst).
+- Top (runs/40_top_route.rst): on the routed tiles' views (row tile run 56, column tile run 60), run 64 places at -248.1 ps at SS, its clock tree puts every tile within 12.1 ps of the top's registers' mean, and its global route leaves 642 overflow and reads -96.4 ps (TNS -2.96 ns) and -16.2 ps of hold after electrical, setup and hold repair on the global route's parasitics (-433.1 ps without the electrical repair). Its detailed route was running when this README was last written. The global route sees M6 over the row tiles at its real capacity since run 61 (the route swaps each row tile to a copy of its abstract without the M5 obstruction), and the grid's M6 pairs keep off the tiles' south-edge pin rows since run 63. Run 61 (run 59a's tree, no repair at global route, the old grid) is the last top routed to the end: its detailed route converged by itself to 29 violations, all under row tile 2's south-edge pins where a VSS strap covered the pin row, and it read -192.4 ps at SS and -32.7 ps of hold.
 
 The project's stages go from synthesis through placement, clock tree, global and
 detailed routing, ECO rounds (Vt swaps, then repair with new routes for what changed),
@@ -140,26 +141,28 @@ Open, and listed in [signoff/pending](signoff/pending):
   (593.5 ps); the scan-enable pins (172 to 227 in run 57a) pass now. Hold, SLVT (23.0%)
   and utilisation (51%) pass. The base revision's column tile (runs 36 to 49) was
   wire-bound with its three-entry buffers, and its records are runs/25_col_crossbar_grid.rst to runs/29_rebuild_eco_rounds.rst.
-- The top on the new outline has been placed and globally routed only on interim tile
-  views (runs 58 to 58e, runs/39_row_tile_route.rst and runs/38_top_routing_trials.rst).
-  The global router gives the layer right above a tile's obstructions about 3 tracks a
-  gcell where it has 8 or 9 (M6 over the row tiles, M7 over the column tile), with or
-  without the power grid, so M6 and M7 now keep all their tracks (27,381 to 9,098
-  overflow). The placement stage buffers the long wires between the tiles, but the
-  legaliser scatters buffers that land on a tile; the top's clock-tree stage now places
-  repeater chains along the channels and puts repeaters on every wire over 200 um
-  (5,615 overflow, setup -256.1 ps and hold -86.8 ps on global-route parasitics, run
-  58d). On the routed tiles' views setup repair removed 342 of those repeaters (run 59,
-  -278.4 ps), and with them kept run 59a reads -180.9 ps, the worst now from the egress
-  stage's `col_stop` flops into the column tile, with 6,994 overflow. What is left lies in the south strip east of row tile 2, where its buses meet the
-  column tile's outputs running west to egress ports 0 to 3. A trial that moved row 0 to
-  3's read buses to the column tile's north edge did not ease it. Hold in the egress stage
-  (about -85 ps) was not analysed. Run 44 on the base revision's final tile views had
-  22,054 overflow and 3,285 router violations, and its ECO stage stopped in the router
-  with DRT-1231 on an egress scan flop's SE pin, which has not been looked at again.
-  The ir check puts each tile's whole power on a single node of the tile (a tool item);
-  the top's grid has no rail under the tiles, and the project's own check of the top's
-  grid (`make check-ir`) reads 0.609% and 0.617% on run 58's placed trial.
+- The top on the new outline (runs 58 to 64, runs/38_top_routing_trials.rst and
+  runs/40_top_route.rst) has no signed-off route yet. The global router gives the layer
+  right above a tile's obstructions about half its tracks (M6 over the row tiles, M7 over
+  the column tile): M6 and M7 keep all their tracks, and the route sees each row tile
+  through a copy of its abstract without the M5 obstruction (run 61: 6,994 to 896
+  overflow). The clock-tree stage places repeater chains along the channels and puts
+  repeaters on every wire over 200 um; the global route stage now repairs slew and
+  capacitance, then setup and hold, on the global route's parasitics (run 64: -433.1 to
+  -96.4 ps at SS), where a column-tile grant to row tile 2 ran through one BUFx3 and
+  696 ps of wire. Run 61, the last top routed to the end, left 29 router violations, 17
+  shorts and 10 DRC markers, all under row tile 2's south-edge pins, where a VSS strap
+  of the top's M6 covered the pin row; the grid's M6 pairs keep off the four tiles' pin
+  rows since run 63. Run 61's whole sign-off was open on slack (-192.4 ps at SS; hold
+  -14 to -32 ps at the ingress inputs and -57 ps on rst_n in shift), electrical (167 pins
+  at SS), clocks (clock slew 101 ps at TT on 40 pins against 60), routing, lvs, drc, the
+  die area goal and levels. Run 44 on the base revision's final tile views had 22,054
+  overflow and 3,285 router violations, and its ECO stage stopped in the router with
+  DRT-1231 on an egress scan flop's SE pin; the top's final stage reads its detailed
+  route, and its ECO stage has not been used since. The ir check passed in run 61's whole
+  sign-off, which put no item under the tool row that said it lays each tile's whole
+  power on a single node (run 44: 5.9%); that row is removed. The project's own check of the top's grid (`make check-ir`) reads 0.609% and
+  0.617% on run 58's placed trial and has not run on a routed top of the new outline.
 - The bounding box of the new outline is 162,142 um2 against the specification's
   141,264 um2 (the goal die_area_um2). The first floorplan, the column buffer change and
   the outline derived again after it are its three attempts; what limits it is the row
