@@ -215,3 +215,47 @@ pins over the slew limit              34                     3
 ``repair_design`` found 126 slew violations and put 149 buffers on 125 nets. The stage
 with it is the one committed (the run without it ran from a worktree of the previous
 commit on a copy of the clock tree).
+
+Run 64's detailed route converged by itself to no violation (10,228 after the first
+pass, 1,777 after the second, 25 for a long stretch, 0 at the end; 66 minutes on twelve
+threads), where run 61 left 29 under row tile 2's pins. The final stage, on the detailed
+route, reads -138.1 ps at SS (TNS -9.12 ns) and -22.7 ps of hold; 19,456 cells, 1,347 of
+them SLVT (6.9%).
+
+Its whole sign-off (``signoff run signoff/chervil_xb.toml``), in the order the checks
+ended::
+
+    PASS  lock, placement, grid, size, structure, macros, design, equiv, parasitics,
+          crossings, corners, bench, coverage, gatesim, power, constrained, exceptions,
+          rtl, sdc, mutants
+    OPEN  electrical   110, 78 and 59 pins over the 320 ps slew limit at SS, TT and FF,
+                       wire11874/A the worst at 469.9 ps (run 61: 167 pins, 797.5 ps)
+    OPEN  slack        setup -138.1 ps at SS, u_col_tile/gnt_col[10] into
+                       u_row_tile0 (212 of 10,109 endpoints); hold -4.3 ps (SS),
+                       -14.6 ps (TT), -22.7 ps (FF) into an ingress scan input, and
+                       -91 to -97 ps on rst_n in shift
+    OPEN  clocks       clock slew 61.2 ps at TT on 6 of 3,445 pins (run 61: 101.0 ps
+                       on 40)
+    FAIL  routing      no routing marker; fails only on the pending row that no longer
+                       had anything under it (removed)
+    FAIL  lvs          no short; fails only on its stale pending row (removed)
+    FAIL  ir           5.29% VDD and 5.06% VSS at u_row_tile0 (86.06, 469.32 um)
+                       against 1.5%, with no pending row (run 61 passed)
+    FAIL  drc          no marker on the 336 windows drawn of 1,680; fails only on its
+                       stale pending row (removed)
+    OPEN  levels       both tiles' own runs are OPEN
+    OPEN  goals        die area 162,142 um2 against 141,264
+    FAIL  record       the top's figures in runs/signoff.csv were run 44's (written
+                       again since by a --record run of bench, size, placement,
+                       slack, routing, power and constrained)
+    SIGNOFF FAIL chervil_xb (not signed off): 20 passed; failed: routing, ir, drc,
+          lvs, record; open: slack, clocks, electrical, levels, goals
+
+The ir miss is new with the grid of run 63: the project's own check of the top's grid
+(``make check-ir``) on run 64 finds 11 of row tile 0's 42 M5 supply pin shapes of each
+net, the short ones 1.07 to 5.51 um above the tile's south edge, no longer reached by a
+via from the top's M6, and it fails itself on 23 of the top's M5 supply wires that end up
+to 0.106 um inside row tile 1's north edge, where an M6 pair now lies on that edge
+(first VSS 135.780 386.750 135.900 395.843 um). The offset that keeps the M6 pairs off
+the south-edge pin rows was chosen for those rows alone; one that also reaches every
+tile's supply pins and keeps off the tiles' north edges has not been tried.

@@ -200,4 +200,5 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 64   top, clock tree                        cts          -187.4  -21.25  +7.4                       105,161           40_top_route
 64   top, grt without repair_design         grt          -433.1  -5.20   -24.3    642                                 40_top_route
 64   top, grt with repair_design            grt          -96.4   -2.96   -16.2    642               105,267           40_top_route
+64   top, detailed route and final          final        -138.1  -9.12   -22.7              0       105,267   19,456  40_top_route
 ===  =====================================  ===========  ======  ======  =======  ========  ======  ========  ======  =========================

@@ -1,23 +1,29 @@
 name,figure,value
-chervil_xb,bench_flits_per_column_cycle,0.9281
-chervil_xb,bench_stall_other_columns_flits_per_cycle,0.9399
-chervil_xb,bench_starved_packet_wait_cycles,133
-chervil_xb,bench_unbalanced_flits_per_column_cycle,0.8362
+chervil_xb,bench_flits_per_column_cycle,0.9286
+chervil_xb,bench_stall_other_columns_flits_per_cycle,0.9482
+chervil_xb,bench_starved_packet_wait_cycles,136
+chervil_xb,bench_toggle_even_other_port_flits_per_cycle,0.4
+chervil_xb,bench_toggle_even_ready_port_flits_per_cycle,0.4
+chervil_xb,bench_toggle_even_row_reads_lost_per_cycle,0.2
+chervil_xb,bench_toggle_odd_other_port_flits_per_cycle,0.4
+chervil_xb,bench_toggle_odd_ready_port_flits_per_cycle,0.4
+chervil_xb,bench_toggle_odd_row_reads_lost_per_cycle,0.2
+chervil_xb,bench_unbalanced_flits_per_column_cycle,0.8331
 chervil_xb,bench_zero_load_latency_cycles,8
-chervil_xb,cell_area_um2,2700.78
-chervil_xb,core_area_um2,140412
-chervil_xb,die_area_um2,141263
+chervil_xb,cell_area_um2,3386.51
+chervil_xb,core_area_um2,161208
+chervil_xb,die_area_um2,162142
 chervil_xb,excepted_endpoints,256
 chervil_xb,exceptions,18
-chervil_xb,hold_slack_ns,-0.059062
+chervil_xb,hold_slack_ns,-0.096617
 chervil_xb,max_delays_ns,1.176
 chervil_xb,multicycles,3
 chervil_xb,period_ns,1.176
-chervil_xb,power_mw,527.178
-chervil_xb,setup_slack_ns,-0.841102
+chervil_xb,power_mw,529.848
+chervil_xb,setup_slack_ns,-0.138131
 chervil_xb,synth_cells,8955
-chervil_xb,timed_endpoints,22922
-chervil_xb,wire_length_um,619100
+chervil_xb,timed_endpoints,22954
+chervil_xb,wire_length_um,749244
 xb_col_tile,bench_flits_per_column_cycle,0.9286
 xb_col_tile,bench_stall_other_columns_flits_per_cycle,0.9482
 xb_col_tile,bench_starved_packet_wait_cycles,136
