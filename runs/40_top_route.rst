@@ -259,3 +259,12 @@ to 0.106 um inside row tile 1's north edge, where an M6 pair now lies on that ed
 (first VSS 135.780 386.750 135.900 395.843 um). The offset that keeps the M6 pairs off
 the south-edge pin rows was chosen for those rows alone; one that also reaches every
 tile's supply pins and keeps off the tiles' north edges has not been tried.
+
+``make checks`` on run 64's final databases (stopped by a 15-minute limit while flat
+timing ran, so flat timing has no result): SLVT, utilisation and clock checks pass at both
+tiles (row tile 24.2% SLVT, 53.8% of the core; column tile 23.0%, 50.5%), the top's SLVT
+(6.9%), register clocks and channels (9.90 to 11.92 um, and a 1.69 um sliver between row
+tiles 1 and 3) pass; the top's grid check (ir) fails as above, and the tiles' clock pins
+plus their own insertion sit from -37.2 ps (row tile 3) to +56.2 ps (column tile) from
+the top's registers at SS and -28.0 to +49.1 ps at FF, against 30 ps, where the clock
+tree stage had them within 12.1 ps on placement parasitics.
