@@ -47,8 +47,9 @@ clean:
 	rm -rf build/*
 
 # Every level from a clean checkout to GDS, then the whole sign-off of each level and the
-# project's own checks. The tiles' runs go to build/signoff, where the top's levels check
-# finds them. Every step runs, and the target fails if any failed or any level is OPEN.
+# project's own checks, then the ECO revision from the base revision's databases and its
+# whole sign-off. The tiles' runs go to build/signoff, where the top's levels check finds
+# them. Every step runs, and the target fails if any failed or any level is not SIGNOFF PASS.
 signoff:
 	@status=0; \
 	$(MAKE) -j2 flow-xb_row_tile-views flow-xb_col_tile-views || status=1; \
@@ -58,6 +59,7 @@ signoff:
 		tail -1 build/signoff_$$level.log; \
 		grep -q "^SIGNOFF PASS" build/signoff_$$level.log || status=1; \
 	done; \
+	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) checks SCAN_STAGE=9_final || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-flush SCAN_STAGE=9_final || status=1; \

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The project's test command: bench, mutants, coverage, reference model, flow through
-# global placement of the row tile, early sign-off of every level
+# The project's test command: bench, mutants, coverage, reference model, the ECO revision's
+# bench, flow through global placement of the row tile, early sign-off of every level
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,11 +26,15 @@ top_job=$!
 ) > "$out/logs/so_tiles.log" 2>&1 &
 tiles_job=$!
 
+# Bench of the ECO revision, on the patched copies of the RTL and bench
+make eco-bench > "$out/logs/so_eco.log" 2>&1 &
+eco_job=$!
+
 # Flow through global placement and the early checks
 make ci-flow > "$out/logs/flow.log" 2>&1 &
 flow_job=$!
 
-for job in model:$model_job chervil_xb:$top_job tiles_coverage:$tiles_job flow:$flow_job; do
+for job in model:$model_job chervil_xb:$top_job tiles_coverage:$tiles_job eco:$eco_job flow:$flow_job; do
     name=${job%%:*}
     if wait "${job##*:}"; then
         echo "PASS $name"

@@ -230,7 +230,7 @@ Open, and listed in [signoff/pending](signoff/pending):
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command that CI runs (`.ci/run` installs what it needs and calls it): reference model self-test, `signoff run --only lock,design,bench` at every level with mutants and coverage at the top, the row tile's flow through global placement with the floorplan check, and `signoff run --early` on every level |
+| `make test` | The test command that CI runs (`.ci/run` installs what it needs and calls it): reference model self-test, `signoff run --only lock,design,bench` at every level with mutants and coverage at the top and on both configurations of the ECO revision (`make eco-bench`), the row tile's flow through global placement with the floorplan check, and `signoff run --early` on every level |
 | `make model` | Murphi models of the credit scheme and of the row pipeline (outside CI, about 2 minutes) |
 | `make vectors` | Regenerates the workload vectors in `tests/cases` from the reference model |
 | `make flow-LEVEL` | Synthesis and the project's own stages to GDS of one level (`xb_row_tile`, `xb_col_tile`, `chervil_xb`); `make flow-LEVEL-STAGE` stops at a stage (see flow/README.rst) |
@@ -240,7 +240,7 @@ Open, and listed in [signoff/pending](signoff/pending):
 | `make check-ir` | The top's static drop on its own grid, fed at its M7 pins with each tile's power spread over the vias onto its supply pins, against 1.5%; `IR_ODB=` names another stage's database |
 | `make xcheck` | Four-state Icarus simulation: no control output unknown after reset |
 | `make scan-flush` | Shifts a pattern through every scan chain of each level's netlist |
-| `make signoff` | Every level from a clean checkout to GDS, the whole `signoff run` of each, and the checks above (hours, outside CI) |
+| `make signoff` | Every level from a clean checkout to GDS, the whole `signoff run` of each and the checks above, then the ECO revision from the base revision's databases with the whole `signoff run` of `xb_row_tile_eco` and `chervil_xb_eco` (`make eco-signoff`); it fails on anything but SIGNOFF PASS (hours, outside CI) |
 
 `build/` holds every generated file. It may be a symbolic link to a larger
 disk, and every result is rebuilt from the committed files.
