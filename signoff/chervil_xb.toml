@@ -41,7 +41,7 @@ reason = "held constant in each mode by the tester"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "asserted asynchronously at the pins, each released through a two-flop synchroniser in its own domain"
+reason = "each pin may change at any time, and each reaches its domain only through a two-flop synchroniser, for assertion and release alike"
 
 # Register handshake
 [[crossing]]

@@ -7,9 +7,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift holds the scan enable, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # OCV
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -34,3 +31,11 @@ set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Scan enable
+# The tester changes scan_en after the falling edge of the shift clock, half a period away
+# from the edges that shift, and the tree is timed from the pin to every scan flop and
+# clock gate. The top passes scan_en on to the tile within 1000 ps of its own pin, so the
+# tile allows 4000 where the top's pin has 3000.
+set_input_delay {*}$outside -clock_fall -max 4000 [get_ports scan_en]
+set_input_delay {*}$outside -clock_fall -min 0 [get_ports scan_en]
