@@ -1120,6 +1120,10 @@ module chervil_xb_tb;
   bit csr_done = 1'b1;
   bit csr_aborted = 1'b0;
   bit csr_checks = 1'b0;
+  bit csr_strict_ack = 1'b0;
+  bit csr_registered = 1'b0;
+  logic csr_ack_edge = 1'b0;
+  logic [31:0] csr_rdata_edge = '0;
   bit csr_ack_seen = 1'b0;
   bit csr_ack_prev = 1'b0;
   bit csr_cmd_write = 1'b0;
@@ -1135,7 +1139,14 @@ module chervil_xb_tb;
 
   function automatic void csr_step();
     bit ack;
+    bit taken;
+    logic [31:0] rdata;
     ack = csr_ack;
+
+    // A registered master acts on csr_ack and csr_rdata as they were at the edge, which
+    // is a cycle later than the checks below see them.
+    taken = csr_registered ? csr_ack_edge : ack;
+    rdata = csr_registered ? csr_rdata_edge : csr_rdata;
     if (!reg_rst_n)
       reg_reset_cycles++;
     else
@@ -1144,7 +1155,7 @@ module chervil_xb_tb;
     if (csr_checks) begin
       if (reg_reset_cycles >= 4 && ack)
         fail("csr_ack is high while the register domain is in reset");
-      if (reg_rst_n && reg_reset_cycles == 0 && ack && !csr_ack_prev && !csr_req)
+      if ((reg_rst_n && reg_reset_cycles == 0 || csr_strict_ack) && ack && !csr_ack_prev && !csr_req)
         fail("csr_ack rose without a request");
       if (reg_rst_n && csr_state == CSR_WAIT_ACK && csr_ack_seen && !ack)
         fail("csr_ack fell while csr_req was still high");
@@ -1181,8 +1192,8 @@ module chervil_xb_tb;
       end
       CSR_WAIT_ACK: begin
         csr_wait++;
-        if (ack && !csr_ack_seen) begin
-          csr_result = csr_rdata;
+        if (taken && !csr_ack_seen) begin
+          csr_result = rdata;
           csr_ack_time = $realtime;
           csr_ack_seen = 1'b1;
         end
@@ -1202,7 +1213,7 @@ module chervil_xb_tb;
       end
       default: begin
         csr_wait++;
-        if (!ack) begin
+        if (!taken) begin
           csr_state = CSR_IDLE;
           csr_ack_seen = 1'b0;
           csr_done = 1'b1;
@@ -1218,6 +1229,20 @@ module chervil_xb_tb;
   always @(posedge reg_clk) begin
     #0.2;
     csr_step();
+  end
+
+  // Edge samples
+  // reg_edge_phase is the clk phase at the last reg_clk edge, in clk periods.
+  realtime clk_rise_time = 0.0;
+  real reg_edge_phase = 0.0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  always @(posedge reg_clk) begin
+    reg_edge_phase = ($realtime - clk_rise_time) / period_ns;
+    csr_ack_edge = csr_ack;
+    csr_rdata_edge = csr_rdata;
   end
 
   task automatic reg_wait(int count);
@@ -2389,6 +2414,95 @@ module chervil_xb_tb;
     check_read(ADDR_FREE + 15, 256);
   endtask
 
+  // One-period register-domain resets across a SHIFT write
+  // The master gives up a write of SHIFT[7] when it sees reg_rst_n low and raises the next
+  // access in the first reg_clk cycle after the reset. The reset falls on every edge from
+  // the one that first samples the write (E0) to past its acknowledge, with E0 in either
+  // half of the clk period, and the next access is a write in one pass and a read in the
+  // other. The cut write may or may not have been carried out, so the value that stands is
+  // read back afterwards.
+  task automatic run_reg_reset_pulse();
+    logic [31:0] held;
+    logic [31:0] cut;
+    logic [31:0] next;
+    logic [31:0] first;
+    logic [31:0] data;
+    string access;
+    string where;
+    bit cut_acked;
+    int resets;
+    cycle_limit = 9000;
+    resets = 0;
+    held = 3;
+    csr_write_reg(ADDR_SHIFT + 7, held);
+
+    // A registered master takes a stale acknowledge that a combinational one would miss.
+    // With resets of one period, csr_ack may not rise without a request in any cycle.
+    csr_strict_ack = 1'b1;
+    csr_registered = 1'b1;
+
+    for (int follow_write = 1; follow_write >= 0; follow_write--)
+      for (int half = 0; half < 2; half++)
+        for (int offset = 0; offset <= 5; offset++) begin
+          cut = (held + 1) % 8;
+          next = (held + 2) % 8;
+          access = follow_write ? $sformatf("write of %0d", next) : "read";
+          where = $sformatf("reset at E%0d, E0 in half %0d of the clk period", offset, half);
+
+          // E0 is two reg_clk edges after this one and in the same half
+          for (int w = 0; w < 4 && (reg_edge_phase >= 0.5) != half; w++)
+            reg_wait(1);
+
+          // cut write, reg_rst_n sampled low at E0 + offset alone
+          csr_start(1'b1, ADDR_SHIFT + 7, cut);
+          reg_wait(1);
+          if (csr_state != CSR_WAIT_ACK)
+            fail($sformatf("%s: the write of %0d was not raised", where, cut));
+          reg_wait(offset);
+          #2.2;
+          reg_rst_n = 1'b0;
+          reg_wait(1);
+          #2.2;
+          reg_rst_n = 1'b1;
+          resets++;
+          cut_acked = csr_ack_time > csr_req_time;
+
+          // the access raised in the first reg_clk cycle after the reset
+          if (follow_write)
+            csr_start(1'b1, ADDR_SHIFT + 7, next);
+          else
+            csr_start(1'b0, ADDR_SHIFT + 7, '0);
+          reg_wait(2);
+          if (csr_ack_seen)
+            fail($sformatf("%s: csr_ack answered the %s at the first edge that sampled it", where, access));
+          csr_wait_done();
+          first = csr_result;
+          if (csr_aborted)
+            fail($sformatf("%s: the %s raised after the reset did not complete", where, access));
+
+          // the value that stands
+          csr_read(ADDR_SHIFT + 7, data);
+          if (follow_write && data != next)
+            fail($sformatf("%s: SHIFT[7] reads %0d after the write of %0d, with %0d before and %0d cut",
+                           where, data, next, held, cut));
+          else if (!follow_write && data != held && data != cut)
+            fail($sformatf("%s: SHIFT[7] reads %0d after a write of %0d was cut, expected %0d or %0d",
+                           where, data, cut, held, cut));
+          else if (!follow_write && cut_acked && data != cut)
+            fail($sformatf("%s: SHIFT[7] reads %0d after the write of %0d was acknowledged", where, data, cut));
+          else if (!follow_write && first != data)
+            fail($sformatf("%s: the read raised after the reset returned %0d while SHIFT[7] holds %0d",
+                           where, first, data));
+          held = data;
+        end
+
+    csr_strict_ack = 1'b0;
+    csr_registered = 1'b0;
+    csr_write_reg(ADDR_SHIFT + 7, 0);
+    check_read(ADDR_SHIFT + 7, 0);
+    $display("reg_reset_pulse: %0d one-period register resets", resets);
+  endtask
+
   task automatic run_registers();
     int occupancy [PORTS];
     logic [31:0] data;
@@ -2984,6 +3098,8 @@ module chervil_xb_tb;
       run_reg_reset();
     else if (name == "registers")
       run_registers();
+    else if (name == "reg_reset_pulse")
+      run_reg_reset_pulse();
     else if (name == "starvation")
       run_starvation();
     else if (name == "pause_end")
