@@ -37,8 +37,13 @@ of the egress stage.
 An ingress link has valid but no ready. It carries one packet at a time, with
 ``ing_valid`` allowed low between flits, and the source is held back only by
 the credit mask. An egress link is an ordinary valid and ready link. The sink
-may hold ``egr_ready`` low for as long as it likes, and the other egress ports
-and the rows that feed them are not held up by it.
+may hold ``egr_ready`` low for as long as it likes. The other egress ports are
+not held up by it at the match, but the held port's queue in every row still
+fills to its threshold. In the base revision a row that this leaves with 32
+or fewer free entries (one held queue with its ``SHIFT`` at +3 can do it, or
+eight at 0) closes every bit of its mask until the sink takes flits again, so
+its ingress port can start no packet to any output. The ECO revision keeps
+empty queues open.
 
 Credit rule and round trip
 --------------------------
@@ -61,9 +66,10 @@ Reset sequencing
 ----------------
 
 ``rst_n`` resets the core on ``clk`` and ``reg_rst_n`` the register port on
-``reg_clk``. Each may be asserted asynchronously and alone, and each is
-synchronised inside the block. The clocks must run while the resets are low,
-and each reset must stay low for at least one period of its clock.
+``reg_clk``. Each may be asserted and released at any time relative to its
+clock, and alone. The block synchronises both edges of each reset to its
+clock, so the clocks must run while the resets are low, and each reset must
+stay low for at least one period of its clock.
 
 A core reset empties the fabric. The masks drop to zero, flits in flight are
 lost, and an egress packet in flight ends without its end flit, so the egress

@@ -16,9 +16,9 @@ Top ports (``chervil_xb``)
 Port               Dir    Width  Description
 =================  =====  =====  ======================================================
 ``clk``            in     1      core clock, 1176 ps
-``rst_n``          in     1      core reset, active low, asynchronous assertion
+``rst_n``          in     1      core reset, active low, asynchronous to ``clk``
 ``reg_clk``        in     1      register clock, 10 ns, asynchronous to ``clk``
-``reg_rst_n``      in     1      register-domain reset, active low
+``reg_rst_n``      in     1      register-domain reset, active low, asynchronous to ``reg_clk``
 ``ing_valid``      in     16     flit valid
 ``ing_start``      in     16     first flit of a packet
 ``ing_end``        in     16     last flit of a packet
@@ -111,15 +111,21 @@ A flit is transferred on port ``c`` at every ``clk`` edge that samples both
   they arrived. The order between packets from different ingress ports is set
   by the match and is free.
 * While ``egr_valid`` is low, ``egr_data``, ``egr_start`` and ``egr_end`` hold
-  the last flit that was presented. After a core reset they are not specified
-  until the next flit.
+  the last flit that was presented. After a core reset ``egr_start`` and
+  ``egr_end`` are 0, and ``egr_data`` is not specified until the next flit.
 
-A port held off by its sink delays only its own output. The row that feeds it
-goes on serving its other outputs. Each time a sink stops its port, the row
-may read up to two flits for that port that are thrown away and read again
-later, so a sink that stops its port every few cycles also slows the row's
-other outputs (by about 0.1 flits a cycle, each, for a sink that is ready
-every other cycle, with 4-flit packets).
+A held port delays only its own output at the match, and the row that feeds
+it goes on serving its other outputs from the flits that it holds. The held
+port's queue in every row still fills to its threshold, though. In the base
+revision, when that leaves a row 32 or fewer free entries (one held queue at
+``k = +3`` can do it, or eight at ``k = 0``), every bit of that row's mask
+stays closed until the sink takes flits again, so the row's source can start
+no packet to any output. The ECO revision keeps empty queues open.
+
+Each time a sink stops its port, the row may read up to two flits for that
+port that are thrown away and read again later, so a sink that stops its port
+every few cycles also slows the row's other outputs (by up to about 0.1 flits
+a cycle each for a sink that is ready every other cycle, with 4-flit packets).
 
 Registers
 ---------
@@ -176,20 +182,30 @@ after ``csr_ack`` has fallen. The number of cycles to the acknowledge is not
 fixed, because the access crosses into the core clock and back. It is
 typically three ``reg_clk`` edges after the edge that first samples ``csr_req``
 high. On a write, ``csr_rdata`` returns the value that the address held before
-the write.
+the write. ``csr_ack`` rises only at an edge that samples ``csr_req`` high.
 
 Resets
 ------
 
-Both clocks must run while their resets are asserted. ``rst_n`` must be low
-for at least one ``clk`` period and ``reg_rst_n`` for at least one ``reg_clk``
-period. The two resets are independent, and either may be asserted alone or
-in any order with the other.
+Each reset passes a two-flop synchroniser on its own clock, its assertion as
+well as its release, so both clocks must run while their resets are asserted.
+At any other time ``reg_clk`` may stop and start again, provided that it makes
+no short pulse. An access that is open when it stops completes once
+``reg_clk`` runs again. ``rst_n`` must be low for at least one ``clk`` period
+and ``reg_rst_n`` for at least one ``reg_clk`` period. The two resets are
+independent, and either may be asserted alone or in any order with the other.
 
 Counting as edge 1 the first ``clk`` edge that samples ``rst_n`` low, the core
 enters reset at edge 6. Counting again from the first edge that samples it
 high, the core leaves reset at edge 6, where ``crd_mask`` is loaded from the
 empty pools and every bit opens.
+
+In the register domain, counting as edge 1 the first ``reg_clk`` edge that
+samples ``reg_rst_n`` low, ``csr_ack`` is low from edge 3. An access that the
+core has already answered may still be acknowledged at edge 1 or 2. Counting
+again from the first edge that samples ``reg_rst_n`` high, a request that is
+high at edge 5 is taken there, and one raised later is taken at the first
+edge that samples it high.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +238,8 @@ empty pools and every bit opens.
      - kept
    * - register access
      - waits without acknowledge (see Where requests meet)
-     - ``csr_ack`` low, access abandoned
+     - ``csr_ack`` low from edge 3 after ``reg_rst_n`` is sampled low, access
+       abandoned, no request taken before edge 5 after it is sampled high
 
 Where requests meet
 -------------------
@@ -267,9 +284,11 @@ register or link, with the outcome of each.
        second register if the tail sits there after the rewind, and in the
        link field of the entry ahead of it whenever that entry is allocated.
    * - ``SHIFT[r]`` is written while row ``r`` carries traffic.
-     - The row's mask uses the new value, all three bits together, at most
-       4 ``clk`` cycles after ``csr_ack`` rises, and keeps it from then on.
-       Until then it uses the old value. No flit is lost or repeated.
+     - The row's ``crd_mask`` pins change to the mask computed with the new
+       value, all three bits together, at one ``clk`` edge after the rise of
+       ``csr_req`` and before the rise of ``csr_ack``, and keep it from then
+       on. Until that edge they carry the mask of the old value. No flit is
+       lost or repeated.
    * - ``OCC``, ``FREE`` or ``DROPS`` is read while the row carries traffic.
      - The read returns the value of one ``clk`` cycle between the rise of
        ``csr_req`` and the rise of ``csr_ack``, with all bits from that cycle.
@@ -285,10 +304,13 @@ register or link, with the outcome of each.
        reset is undone by it, so after a core reset ``SHIFT`` holds either 0
        or the written value, and software writes it again.
    * - A register-domain reset is asserted during an access.
-     - ``csr_ack`` is low while the register domain is in reset, and the access
-       is abandoned. A write in it has taken effect in full or not at all. If
-       ``csr_req`` is still high when the reset ends, the access is served
-       again as a new one and acknowledged.
+     - ``csr_ack`` is low from edge 3 (see Resets), and the access is
+       abandoned. A write in it has taken effect in full or not at all. A
+       master that holds ``csr_req`` high through the reset has the access
+       served again as a new one, taken at edge 5 after the reset ends and
+       acknowledged as usual. A master that drops ``csr_req`` before edge 5
+       has nothing served again. A request that is high at edge 5 or later is
+       a new access and must be held until ``csr_ack`` rises.
    * - An access is raised in the first ``reg_clk`` cycle after either reset
        ends.
      - It completes normally, perhaps a few cycles later than usual.
@@ -296,8 +318,9 @@ register or link, with the outcome of each.
      - The flit on the pins stays there with ``egr_valid`` high, and no flit
        is lost. The column pauses and releases its row, and the rest of the
        packet follows in order once ``egr_ready`` rises. The port idles for
-       two or three cycles after each stall before the next flit reaches the
-       pins.
+       two cycles after each stall before the next flit reaches the pins, and
+       for one more cycle after the packet's end flit when the stall threw
+       that end flit away after the column had won its next packet.
    * - Ingress flits arrive while the core is in reset.
      - They are discarded (see Resets).
    * - A core reset cuts an ingress packet.

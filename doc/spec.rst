@@ -45,9 +45,10 @@ Clocks and resets
 ``clk`` runs the core at 1176 ps. ``reg_clk`` runs the register port at
 10 ns and is asynchronous to ``clk``. In shift mode both run at 10 ns.
 
-``rst_n`` resets the core and ``reg_rst_n`` the register domain. Each is
-asserted asynchronously at its pin and leaves a two-flop synchroniser in its
-own domain. Every flop has a synchronous reset, because no ASAP7 scan flop has
+``rst_n`` resets the core and ``reg_rst_n`` the register domain. Either pin
+may change at any time relative to its clock, and each passes a two-flop
+synchroniser in its own domain, which delays its assertion as well as its
+release. Every flop has a synchronous reset, because no ASAP7 scan flop has
 an asynchronous one. The synchronised core reset then passes two more
 registered stages in the top and one stage at the input of each tile (the
 tile port ``rst``). The top's own ingress, egress and bridge logic take a third
@@ -482,9 +483,7 @@ register-domain reset cuts short may or may not have been carried out (a
 is not taken for the new one.
 
 After a core reset the match starts with every grant and accept pointer at
-row or column 0, every starvation count at 0 and no column held. The egress
-marks ``egr_start`` and ``egr_end`` are cleared by the reset, and ``egr_data``
-keeps its value.
+row or column 0, every starvation count at 0 and no column held.
 
 Sizes and margins
 -----------------
@@ -588,19 +587,23 @@ When ``egr_ready`` rises again in cycle ``s``, the top drains in ``s``,
 ``col_stop`` falls in ``s+1``, ``R`` moves to the top in ``s+1``, and the
 column, no longer paused, is issued in ``s+2``. That flit reaches ``R`` at the
 end of ``s+3`` and the pins in ``s+5``, so the pins idle in ``s+3`` and
-``s+4``. The base revision's five places restarted a port without a gap. Each
-stall therefore costs its port two cycles, or three when the end flit was
-thrown away after the column had won its next packet (the deferred claim),
-and its row at most two reads that are thrown away.
+``s+4``. Each stall therefore costs its port two idle cycles before the next
+flit reaches the pins, and one more after the packet's end flit when the
+stall threw that end flit away after the column had won its next packet (the
+deferred claim). It costs the row at most two reads that are thrown away.
 
 The cost is per stall, not per cycle of stall, so a port held off for a long
 time costs its row two reads in all, but a sink that stops its port every few
-cycles costs the row reads in proportion. For example, a row that sends 4-flit
-packets to two ports in turn, one of them ready only in odd cycles, throws
-away about 0.2 reads a cycle, and its other port falls from 0.5 to about 0.4
-flits a cycle. Keeping one spare place a column would avoid most of that but
-gives back half of the flops saved, and the outline needs all of them (design
-review finding j). The bench measures the figures of both revisions.
+cycles costs the row reads in proportion. For example, take a row whose
+source sends 4-flit packets to two ports in turn, back to back, each packet
+started on the mask seen 23 cycles earlier, and a sink on one port that is
+ready only every other cycle. The row throws away 0.2 reads a cycle, and both
+ports fall from 0.5 to 0.4 flits a cycle (bench run test=replay_toggle, with
+the sink ready in odd and in even cycles, and the model's report,
+``model/gen_vectors.py --report``). Keeping one spare place a column would
+avoid most of that but gives back half of the flops saved, and the outline
+needs all of them (design review finding j). The bench measures the figures
+of both revisions.
 
 Zero-load latency
 ~~~~~~~~~~~~~~~~~

@@ -41,7 +41,7 @@ rest on the kit's typical-only macro views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, uniform full load, 1-to-8-flit packets | at least 0.85 flits per column per cycle | 0.928 | bench run test=workload |
+| Throughput under uniform full load: every ingress port always has a packet ready, of 1 to 8 flits drawn uniformly, to a uniformly chosen output, and sends it back to back once the mask seen 23 cycles earlier opens its bit, the packet waiting at the head of its port until then; every `egr_ready` high, `SHIFT` 0 | at least 0.85 flits per column per cycle | 0.9286 in cycles 500 to 2,499 | bench run test=workload, on the 2,500 cycles of `make vectors` (seed 1) |
 | Zero-load latency, worst flit of 1-, 2- and 8-flit packets | at most 13 cycles | 8 cycles | bench run test=zero_load |
 | Restructured RTL against the reference model | flit for flit, cycle for cycle | equal in all 2,500 cycles of the workload and of the random-ready vectors | bench runs test=workload and test=pause_end |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | top 28 of 30 (93.3%) and 20 of 20 in control logic on the column buffer change's RTL, 26 of 30 before the tests of the rewind and close terms; row tile 27 of 30 and 18 of 20, 26 of 30 and 18 of 20 before those tests (29 of 30 on the base RTL) | `signoff run signoff/chervil_xb.toml --only lock,design,bench,mutants` and the same with `signoff/xb_row_tile.toml`, on the bench of commit f4be2a2 |
@@ -74,10 +74,14 @@ pool, and the row releases a read entry two cycles after the read or rewinds the
 and benched before its RTL. The bench matches the reference model cycle for cycle on the
 workload and random-ready vectors, and mutants and coverage pass. At synthesis the column
 tile fell from 5,710 to 3,915 um2 (-31%) and the row tile rose from 9,214 to 10,771 um2
-(+17%). Egress-stall throughput, from the reference model: the random-ready workload
-falls from 0.6965 to 0.5492 flits per column per cycle, a port held off for 1,000 cycles
-leaves the other ports at 0.9330 (0.9319 before), and a sink ready every other cycle
-takes its row's other port from 0.50 to 0.40 flits a cycle.
+(+17%). Egress-stall throughput, from the reference model before and after the change
+(`make vectors` for the random-ready workload, `model/gen_vectors.py --report` for the
+rest): the random-ready workload, which is the uniform workload with each `egr_ready`
+high with probability 0.75 in every cycle, falls from 0.6965 to 0.5492 flits per column
+per cycle, a port held off for 1,000 cycles leaves the other ports at 0.9330 (0.9319
+before), and a row whose source sends 4-flit packets back to back to two ports in turn,
+one of them ready only in odd cycles, delivers 0.40 flits a cycle on each instead of
+0.50.
 
 The outline was derived again from these tiles (run 54, runs/36_outline_row_tile.rst):
 row tiles of 125.28 x 182.52 um, a column tile of 125.28 x 81.54 um and no channel under
