@@ -68,11 +68,14 @@ module xb_reg_bridge (
                 settle_count <= settle_count - 2'd1;
             end
 
+            // The register-domain reset reaches this side two edges after the pin. A master
+            // that saw the reset has given its access up and dropped csr_req, so the
+            // acknowledge is raised only while the request is still high.
             if (reg_start) begin
                 reg_request <= 1'b1;
             end else if (reg_request & core_ack_sync) begin
                 reg_request <= 1'b0;
-                csr_ack <= 1'b1;
+                csr_ack <= csr_req;
             end else if (csr_ack & ~csr_req) begin
                 csr_ack <= 1'b0;
             end
