@@ -201,6 +201,13 @@ tile and 4 in the top. Shift runs at 100 MHz on ``clk`` and ``reg_clk`` with
 ``scan_en`` high. ``test_mode`` bypasses the reset synchronisers so that the
 tester controls the resets, and must be low in functional operation.
 
+In shift mode the tester ports have 0 to 3000 ps of delay after the rising
+edge of their clock, except ``scan_en``, which the tester changes 0 to 3000 ps
+after the falling edge, half a period away from the shifting edges. The shift
+SDCs time the enable tree from the pin to every scan flop and clock gate at
+each level. The top must bring ``scan_en`` to the tiles' pins within 1000 ps,
+and each tile times its own tree from 4000 ps after the falling edge.
+
 ECO revision
 ------------
 
