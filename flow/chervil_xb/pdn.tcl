@@ -14,12 +14,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# The M6 pairs keep clear of the rows of the tiles' south-edge pins (y = 11.808, 103.344,
-# 204.336 and 396.864 um; 1.008, 0.744, 4.536 and 2.664 um on the 5.4 um pitch). At an
-# offset of 0.513 um a VSS strap covered row tile 2's pin row and the channel's M5 stripes
-# ended right under it, and run 61's router left 17 shorts between VSS and read buses
-# there; each pair now starts 3.35 um into the pitch (the grid starts at y = 0.396 um).
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.954
+# Each M6 pair (VSS, then VDD) starts 3.73 um into the 5.4 um pitch, counted from y = 0
+# (the grid itself starts at y = 0.396 um). Only 3.721 to 3.864 um works for all four row
+# tiles: the pair must cross the short M5 supply pins between each tile's south edge and
+# its register files' pin channels (1.057 to 5.512 um into the tile), keep off the tiles'
+# south-edge pin rows (1.008, 0.744, 4.536 and 2.664 um into the pitch, 0.084 um tall) and
+# cross no tile's north edge, since the channel's M5 stripes then run on into the tile to
+# meet it. Row tile 1's pin row is left 0.134 um above its pair.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.334
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
