@@ -14,24 +14,33 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# Each M6 pair (VSS, then VDD) starts 3.73 um into the 5.4 um pitch, counted from y = 0
-# (the grid itself starts at y = 0.396 um). Only 3.721 to 3.864 um works for all four row
-# tiles: the pair must cross the short M5 supply pins between each tile's south edge and
-# its register files' pin channels (1.057 to 5.512 um into the tile), keep off the tiles'
-# south-edge pin rows (1.008, 0.744, 4.536 and 2.664 um into the pitch, 0.084 um tall) and
-# cross no tile's north edge, since the channel's M5 stripes then run on into the tile to
-# meet it. Row tile 1's pin row is left 0.134 um above its pair.
+# The core's M6 pairs (VSS, then VDD) stop at the row tiles, which have their own below.
+# They start 3.73 um into the 5.4 um pitch, counted from y = 0, so that none lies across
+# a tile's north edge, where the channel's M5 stripes would run on into the tile to meet it.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.334
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
+# M7 at half the M6 pitch, so that no row tile supply pin is more than 2.7 um of M6 from a
+# strap (4.75 um at 10.8 um, where the drop to row tile 0 read about 30 mV).
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default cut array between M6 and M7 breaks the via spacing rule.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Row tiles: the mesh runs on over them and drops onto their M5 supply pins
+# Row tiles: M6 pairs of their own, in the tile's coordinates, drop onto its M5 supply pins
+# The sign-off drop analysis feeds each supply pin of a tile at the middle of the pin, so a
+# pair crosses each of the pins' five middle rows (3.29, 73.22, 91.26, 94.32 and 112.35 um
+# up the tile), 0.18 um to either side of it. The regular pairs fall between those rows
+# and 0.66 um clear of the tile's south-edge signal pins. pdngen drops the core's M6 over
+# the tiles.
 define_pdn_grid -name row_tiles -voltage_domains CORE -macro -cells xb_row_tile -halo {0 0 0 0}
 add_pdn_connect -grid row_tiles -layers {M5 M6}
+add_pdn_stripe -grid row_tiles -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.66
+foreach middle {3.29 73.22 91.26 94.32 112.35} {
+    add_pdn_stripe -grid row_tiles -layer M6 -width 0.288 -spacing 0.072 -pitch 180 \
+        -offset [expr {$middle - 0.18}] -number_of_straps 1
+}
+add_pdn_connect -grid row_tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Column tile: the M7 straps drop onto its M6 supply pins
 define_pdn_grid -name col_tile -voltage_domains CORE -macro -cells xb_col_tile -halo {0 0 0 0}
