@@ -39,13 +39,13 @@ xb_col_tile,cell_area_um2,4901.2
 xb_col_tile,core_area_um2,9773.27
 xb_col_tile,die_area_um2,10215.3
 xb_col_tile,excepted_endpoints,0
-xb_col_tile,exceptions,2
+xb_col_tile,exceptions,1
 xb_col_tile,hold_slack_ns,0.001892
 xb_col_tile,period_ns,1.176
 xb_col_tile,power_mw,11.9934
 xb_col_tile,setup_slack_ns,-0.092211
 xb_col_tile,synth_cells,32717
-xb_col_tile,timed_endpoints,11404
+xb_col_tile,timed_endpoints,13677
 xb_col_tile,wire_length_um,483755
 xb_row_tile,bench_flits_per_column_cycle,0.9286
 xb_row_tile,bench_stall_other_columns_flits_per_cycle,0.9482
