@@ -201,4 +201,9 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 64   top, grt without repair_design         grt          -433.1  -5.20   -24.3    642                                 40_top_route
 64   top, grt with repair_design            grt          -96.4   -2.96   -16.2    642               105,267           40_top_route
 64   top, detailed route and final          final        -138.1  -9.12   -22.7              0       105,267   19,456  40_top_route
+65   row tile, empty build, as run 56       final        -20.4   -0.04   +0.1               3       11,955            41_register_port_and_grid
+65   column tile, empty build, as run 60    final        -90.8   -18.77  +1.9               0       4,936             41_register_port_and_grid
+65   top, bridge mend, tile M6 grid         place        -111.7  -0.42   -19.0                      104,248           41_register_port_and_grid
+65   top, clock tree                        cts          -186.7  -20.72  +7.7                       105,150           41_register_port_and_grid
+65   top, global route and repair           grt          -135.9  -6.13   -0.9     833               105,264           41_register_port_and_grid
 ===  =====================================  ===========  ======  ======  =======  ========  ======  ========  ======  =========================
