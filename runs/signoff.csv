@@ -62,14 +62,14 @@ xb_row_tile,cell_area_um2,8820.45
 xb_row_tile,core_area_um2,22205.9
 xb_row_tile,die_area_um2,22866.1
 xb_row_tile,excepted_endpoints,32
-xb_row_tile,exceptions,4
+xb_row_tile,exceptions,3
 xb_row_tile,hold_slack_ns,0.000204
 xb_row_tile,multicycles,3
 xb_row_tile,period_ns,1.176
 xb_row_tile,power_mw,124.33
 xb_row_tile,setup_slack_ns,-0.020181
 xb_row_tile,synth_cells,70060
-xb_row_tile,timed_endpoints,26212
+xb_row_tile,timed_endpoints,32305
 xb_row_tile,wire_length_um,549276
 xb_row_tile_eco,bench_flits_per_column_cycle,0.9286
 xb_row_tile_eco,bench_stall_other_columns_flits_per_cycle,0.9482
