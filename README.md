@@ -9,16 +9,16 @@ to columns once per cycle and drives a 16x16 read crossbar into sixteen
 valid/ready egress links on the south edge. The top sits on an L-shaped
 outline around the chip's statistics block.
 
-![Top placed on the routed tiles' views, run 64](runs/chervil_xb_placement.png)
+![Top placed on the routed tiles' views, run 65](runs/chervil_xb_placement.png)
 
 ![Row tile routed, run 56: all layers, each routing layer alone with its wire cover, and the power grid](runs/xb_row_tile_routed.png)
 
-The top's picture is its placement in run 64, on the views of the routed tiles (row tile
-run 56, column tile run 60), cells coloured by unit; the
+The top's picture is its placement in run 65, on the views of the routed tiles (row tile
+run 65, the same as runs 56 and 60), cells coloured by unit; the
 row tile's is its final database (run 56). The placed pictures of the row tile and the
 column tile (runs/xb_row_tile_placement.png, runs/xb_col_tile_placement.png, runs 56 and
 60) colour the cells by unit, and runs/xb_col_tile_routed.png shows run 60's route.
-runs/chervil_xb_routed.png shows the top's route of run 64 with the tiles' own layout merged in.
+runs/chervil_xb_routed.png shows the top's route of run 65 with the tiles' own layout merged in.
 The pictures are written by `make picture-LEVEL` (scripts/layout_picture.py) from a
 placed database and by `make picture-routed-LEVEL` (scripts/gds_picture.py) from a routed
 level's GDS, and cut to a palette by pngquant.
