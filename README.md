@@ -13,8 +13,8 @@ outline around the chip's statistics block.
 
 ![Row tile routed, run 56: all layers, each routing layer alone with its wire cover, and the power grid](runs/xb_row_tile_routed.png)
 
-The top's picture is its placement in run 65, on the views of the routed tiles (row tile
-run 65, the same as runs 56 and 60), cells coloured by unit; the
+The top's picture is its placement in run 65, on the views of the routed tiles
+(run 65, the same layouts as runs 56 and 60), cells coloured by unit; the
 row tile's is its final database (run 56). The placed pictures of the row tile and the
 column tile (runs/xb_row_tile_placement.png, runs/xb_col_tile_placement.png, runs 56 and
 60) colour the cells by unit, and runs/xb_col_tile_routed.png shows run 60's route.
