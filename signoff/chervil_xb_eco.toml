@@ -39,6 +39,14 @@ from = ["test_mode", "scan_en"]
 reason = "held constant in each mode by the tester"
 
 # Resets
+# In the shift mode test_mode passes both reset pins straight to the reset flops, where
+# the shift SDC times them as tester inputs.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "reg_rst_n"]
+reason = "test_mode bypasses the synchronisers in the shift mode, and the shift SDC times both pins as tester inputs on their own clocks"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
