@@ -55,18 +55,23 @@ set_output_delay {*}$register -min 0 $register_outputs
 # The tester changes scan_en after the falling edge of the shift clocks, half a period away
 # from the edges that shift, and the tree is timed against each domain's clock to its scan
 # flops and clock gates. Each reference is meant only for its own domain, so the other one
-# is cut, ahead of the crossing bounds below.
+# gets the loose bound of one period, ahead of the crossing bounds below.
 set_input_delay {*}$core -clock_fall -max 3000 [get_ports scan_en]
 set_input_delay {*}$core -clock_fall -min 0 [get_ports scan_en]
 set_input_delay {*}$register -clock_fall -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$register -clock_fall -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # The tiles time their own enable trees from 4000 ps after the falling edge, so the top's
-# tree must bring scan_en to their pins within 1000 ps of its own pin. The bound counts the
-# tester's 3000 ps as well.
-set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins {u_row_tile*/scan_en u_col_tile/scan_en}]
+# tree must bring scan_en to their pins within 1000 ps of its own pin. The arrival counts the
+# tester's 3000 ps from the top registers' mean clock arrival, which the tiles' registers
+# match, so the bound adds that arrival (at the slow corner where several are loaded).
+if {[catch {mean_clock_arrival clk} register_arrival]} {
+    set register_arrival [mean_clock_arrival clk slow]
+}
+set_max_delay [expr {4000 + $register_arrival}] -ignore_clock_latency -from [get_ports scan_en] \
+    -to [get_pins {u_row_tile*/scan_en u_col_tile/scan_en}]
 
 # Reset pins
 # In test mode the reset pins drive the reset flops directly, as ordinary tester inputs.
