@@ -96,3 +96,43 @@ overflow after ten rounds      642 (M6 most)           833 (M6 670, M7 28)
 The global route's slew repair found 133 violations and put 154 buffers on 131 nets. The
 worst path at the stage's end ends at ``u_col_tile/col_stop[3]``. The extra M7 straps cost
 no overflow on M7.
+
+The detailed route ran 64 minutes on twelve threads (11,368 violations after the first
+pass, 1,938 after the second, 181 after the third) and stopped by itself with one: a
+short on M6 between ``gnt_col[47]`` and the column tile's obstruction at (148.909, 86.416)
+um. The final stage on the detailed route reads -150.2 ps at SS (TNS -12.46 ns) and
+-36.1 ps of hold.
+
+The whole sign-off (``signoff run signoff/chervil_xb.toml``) passes ir at 1.13% (VDD) and
+1.15% (VSS), the figures of the trial above, and ``make check-ir`` on the final database
+reads 0.42% and 0.38%. Its other results::
+
+    PASS  lock, placement, size, grid, structure, design, equiv, parasitics, corners,
+          power, macros, exceptions, sdc, bench, coverage, gatesim, rtl, lvs, mutants
+    OPEN  slack        setup -149.9 ps at SS, egr_ready[4] into its egress clock gate's
+                       enable; hold -7.1 (SS), -17.0 (TT), -35.9 ps (FF) at the ingress
+                       registers; shift setup -2.85 ns from scan_en; shift hold -118 ps
+                       on rst_n into the core synchroniser
+    OPEN  electrical   149, 106 and 79 pins over the slew limit (wire12277/A 516.3 ps)
+    OPEN  clocks       clock slew 63.5 ps at TT on 8 pins
+    FAIL  routing      the one M6 short, with no pending row
+    FAIL  ir           only on the pending row that had nothing left under it (removed)
+    FAIL  crossings    the reset scheme in the shift mode (see below)
+    FAIL  constrained  scan_en's cross-domain references had false paths, so those
+                       crossings kept no bound
+
+The shift mode's scan-enable paths miss by up to 2.85 ns because the top's ``scan_en`` net
+is a chain of 16 repeaters in series that runs along the L (2.2 ns to the column tile's
+pin alone). Placement's ``repair_design`` builds it for slew with the case analysis
+lifted, and only the tiles split their enable leaves by place. The top needs an enable
+tree that is built for delay, which the next run of the top will carry.
+
+With ``scan_en`` no longer held by case analysis, the crossing search in the shift mode
+sees ``test_mode`` pass the reset pins straight to the reset flops. Both top
+configurations now give the reset pins a shift-mode entry of scheme other, and
+``signoff run --only crossings`` on run 65 passes. The cross-domain references of
+``scan_en`` now get a bound of one period instead of a false path, the clk one only where
+scan insertion has given the register domain's flops a scan enable, and the bound to the
+tiles' pins adds the top registers' mean clock arrival (4,697 ps at SS). ``signoff run
+--only exceptions,constrained,sdc`` on run 65 and the early run on the top's synthesised
+netlist pass with the committed SDC.

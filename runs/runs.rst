@@ -206,4 +206,5 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 65   top, bridge mend, tile M6 grid         place        -111.7  -0.42   -19.0                      104,248           41_register_port_and_grid
 65   top, clock tree                        cts          -186.7  -20.72  +7.7                       105,150           41_register_port_and_grid
 65   top, global route and repair           grt          -135.9  -6.13   -0.9     833               105,264           41_register_port_and_grid
+65   top, detailed route and final          final        -150.2  -12.46  -36.1              1       105,264           41_register_port_and_grid
 ===  =====================================  ===========  ======  ======  =======  ========  ======  ========  ======  =========================

@@ -48,7 +48,7 @@ rest on the kit's typical-only macro views and are estimates.
 | Murphi models (credit scheme, row pipeline) | no error | no error, 378,352 and 16,734 states | `make model`, [doc/model_checking.rst](doc/model_checking.rst) |
 | Placed setup slack, row tile | no worse than -59 ps | -23.8 ps placed (TNS -0.28 ns), -7.2 ps after the clock tree, -32.3 ps at global route (run 56, the same as run 54; new outline, column buffer change); base revision -9.2 ps placed (run 48) | runs/39_row_tile_route.rst, runs/36_outline_row_tile.rst |
 | Placed setup slack, column tile | no worse than -59 ps | -25.1 ps placed (TNS -0.89 ns), -49.4 ps after the clock tree, -42.1 ps at global route with no overflow (run 60); run 57a had -27.9, -47.8 and -44.3 ps | runs/37_col_tile_closure.rst |
-| Placed setup slack, top | no worse than -59 ps | -248.1 ps placed (TNS -0.60 ns), -187.4 ps after the clock tree and -96.4 ps (TNS -2.96 ns) at global route after repair, on the routed tiles' views of runs 56 and 60 (run 64, open); -62.5 ps (TNS -0.15 ns) on interim views of row tile run 56's global route (run 58, an estimate); -826.9 ps on the routed tiles' views of runs 42 and 39 (run 44), where the column tile's view carries its routed misses | runs/39_row_tile_route.rst, runs/30_top_first_gds.rst |
+| Placed setup slack, top | no worse than -59 ps | -111.7 ps placed (TNS -0.42 ns), -186.7 ps after the clock tree and -135.9 ps (TNS -6.13 ns) at global route after repair, on the routed tiles' views (run 65, open); run 64 had -248.1, -187.4 and -96.4 ps; -62.5 ps (TNS -0.15 ns) on interim views of row tile run 56's global route (run 58, an estimate); -826.9 ps on the routed tiles' views of runs 42 and 39 (run 44), where the column tile's view carries its routed misses | runs/39_row_tile_route.rst, runs/30_top_first_gds.rst |
 | Routed setup slack, row tile | no worse than 0 at sign-off | -20.2 ps at SS on three request outputs of row 0 (3 of 548 outputs), TT and FF met; register setup and hold met at every corner (open; run 48 had -53.2 ps) | whole `signoff run signoff/xb_row_tile.toml` on run 56, runs/39_row_tile_route.rst |
 | Utilisation at placement | 52% row tile, 50% column tile | row tile 52.3% placed and 53.8% final (run 56); column tile 50.4% final (run 57a), 51% in run 60's final report (4,936 um2) | `scripts/check_utilisation.tcl` on the placed and final databases, runs/39_row_tile_route.rst, runs/37_col_tile_closure.rst |
 | Top channels | at most 12 um | 9.91 to 11.94 um on the final database (12.07 um at the west arm's north strip in run 17, before the strips went to 11.8 um) | `make checks` (scripts/check_channels.tcl) on run 44 |
@@ -57,9 +57,9 @@ rest on the kit's typical-only macro views and are estimates.
 | Cells at synthesis | estimates 21,000 row tile, 23,000 column tile, 10,000 top | 54,577, 48,207, 8,960 | the synthesis of runs 13, 11 and 15 (runs/09_pool_depth.rst) |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100%, one unreachable case excluded | `signoff run signoff/chervil_xb.toml --only coverage` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
-| Global route overflow | none | row tile 0 (run 56), column tile 0 (runs 57a and 60); top 642 after ten rounds on the routed tiles' views (run 64, open; 919 in run 62 before the grid's M6 pairs moved off the tiles' pin rows), 5,615 after ten rounds on interim tile views (run 58d; 27,381 in run 58a), 22,054 on the base revision's final views (run 44), open | runs/39_row_tile_route.rst, runs/37_col_tile_closure.rst, runs/38_top_routing_trials.rst |
-| Whole sign-off, row tile | SIGNOFF PASS | run 64 (the same database as run 56, rebuilt from an empty build folder): SIGNOFF OPEN, 25 checks pass, the record among them, open on size, slack and routing with the same figures as run 56. Run 56: 23 checks pass (drc, lvs, ir at 0.77% and 0.82%, equiv, gatesim, power, electrical, mutants among them); size fails (63,576 cells against at most 63,000) and is listed in signoff/pending; slack (-20.2 ps at SS) and routing (three M4 shorts) are open. The run also failed on the record of figures, since written, and on a stale pending row, since removed | `signoff run signoff/xb_row_tile.toml` on run 56, runs/39_row_tile_route.rst |
-| Whole sign-off, column tile and top | SIGNOFF PASS | column tile run 64 (the same database as run 60): SIGNOFF OPEN, 25 checks pass (drc, lvs, routing, ir, equiv, gatesim, power, mutants and record among them); slack (-92.2 ps at SS, outputs -23.7 ps) and electrical (13 pins over the slew limit at SS) are open and listed. Top: run 61 (run 59a's tree, routed, before the grid's M6 pairs moved) passed 20 checks and was open on slack, electrical, clocks, routing, lvs, drc, goals and levels; run 64: SIGNOFF FAIL, 20 checks pass, routing, lvs and drc clean, ir fails (5.29% at row tile 0), slack (-138.1 ps at SS, hold -22.7 ps), electrical (110 pins), clocks (61.2 ps at TT), levels and goals open; the base revision's run 44 was OPEN with slack, electrical, clocks, routing, drc, lvs and ir listed | `signoff run signoff/xb_col_tile.toml` on run 64 (runs/40_top_route.rst, runs/37_col_tile_closure.rst); runs/40_top_route.rst (top, run 61); runs/30_top_first_gds.rst (top, run 44) |
+| Global route overflow | none | row tile 0 (run 56), column tile 0 (runs 57a and 60); top 833 after ten rounds on the routed tiles' views (run 65, open, 670 of it on M6; 642 in run 64; 919 in run 62 before the grid's M6 pairs moved off the tiles' pin rows), 5,615 after ten rounds on interim tile views (run 58d; 27,381 in run 58a), 22,054 on the base revision's final views (run 44), open | runs/39_row_tile_route.rst, runs/37_col_tile_closure.rst, runs/38_top_routing_trials.rst |
+| Whole sign-off, row tile | SIGNOFF PASS | run 65 (the same database as run 56, rebuilt from an empty build folder, with the shift mode timing the scan-enable tree): 24 checks pass, open on size, slack and routing with the same figures as run 56; the record failed on the SDC change's new figures and was written again. Run 56: 23 checks pass (drc, lvs, ir at 0.77% and 0.82%, equiv, gatesim, power, electrical, mutants among them); size fails (63,576 cells against at most 63,000) and is listed in signoff/pending; slack (-20.2 ps at SS) and routing (three M4 shorts) are open. The run also failed on the record of figures, since written, and on a stale pending row, since removed | `signoff run signoff/xb_row_tile.toml` on run 56, runs/39_row_tile_route.rst |
+| Whole sign-off, column tile and top | SIGNOFF PASS | column tile run 65 (the same database as run 60, shift mode timing the scan-enable tree): 24 checks pass and the record was written again after the SDC change; run 64: SIGNOFF OPEN, 25 checks pass (drc, lvs, routing, ir, equiv, gatesim, power, mutants and record among them); slack (-92.2 ps at SS, outputs -23.7 ps) and electrical (13 pins over the slew limit at SS) are open and listed. Top: run 61 (run 59a's tree, routed, before the grid's M6 pairs moved) passed 20 checks and was open on slack, electrical, clocks, routing, lvs, drc, goals and levels; run 64: SIGNOFF FAIL, 20 checks pass, routing, lvs and drc clean, ir fails (5.29% at row tile 0), slack (-138.1 ps at SS, hold -22.7 ps), electrical (110 pins), clocks (61.2 ps at TT), levels and goals open; the base revision's run 44 was OPEN with slack, electrical, clocks, routing, drc, lvs and ir listed | `signoff run signoff/xb_col_tile.toml` on run 64 (runs/40_top_route.rst, runs/37_col_tile_closure.rst); runs/40_top_route.rst (top, run 61); runs/30_top_first_gds.rst (top, run 44) |
 | Top clock tree against the tiles | within 30 ps | +4.3 to +11.1 ps (SS) and +1.5 to +12.1 ps (FF) from the top's registers' mean, the tiles' pins plus the insertion that their views carry, in the clock-tree stage of run 64 on the routed tiles' views (placement parasitics, not yet measured by `make checks` on a final database); run 44 on the base revision: -40.8 to +31.4 ps (SS) | the clock-tree stage's own report (flow/chervil_xb/cts.tcl), runs/40_top_route.rst; runs/30_top_first_gds.rst |
 | Flat timing across the levels | setup and hold met, tiles' mean clock insertion within 30 ps | slow setup -939.9 ps (column tile's match and read bus), hold -54.4 ps (ingress), tiles' means 72.1 ps apart (SS), 59.4 ps (FF) (open) | `make checks` (scripts/flat_timing.tcl) on the final databases of runs 42, 39 and 44, runs/30_top_first_gds.rst |
 
@@ -115,7 +115,7 @@ Where each level stands on the current RTL:
   lvs, routing, ir, equiv, gatesim, power, mutants among them) and is open on slack
   (-92.2 ps at SS, outputs -23.7 ps) and electrical (13 pins over the slew limit at SS,
   ten of them loads of one match net, `issued[9]`; no scan-enable pin).
-- Top (runs/40_top_route.rst): on the routed tiles' views (row tile run 56, column tile run 60), run 64 places at -248.1 ps at SS, its clock tree puts every tile within 12.1 ps of the top's registers' mean, its global route leaves 642 overflow and reads -96.4 ps after slew, setup and hold repair on the global route's parasitics (-433.1 ps without the slew repair), and its detailed route converges by itself to no violation. The final stage reads -138.1 ps at SS (TNS -9.12 ns) and -22.7 ps of hold. Its whole sign-off is SIGNOFF FAIL: 20 checks pass and routing, lvs and drc find nothing (they failed only on pending rows with nothing left under them, since removed); ir fails at 5.29% at row tile 0 against 1.5% (run 61 passed it; the grid's M6 pairs moved in run 63 and no longer reach 11 of that tile's supply pin shapes of each net); slack (-138.1 ps setup, hold -22.7 ps at FF and -97 ps on rst_n in shift), electrical (110 pins at SS), clocks (clock slew 61.2 ps at TT on 6 pins), levels and the die area goal are open; the record failed on run 44's figures and has been written again.
+- Top (runs/41_register_port_and_grid.rst): run 65, on the views of the rebuilt tiles, with the register bridge mend and the row tiles' own M6 grid with M7 at 5.4 um, places at -111.7 ps at SS, reads -186.7 ps after its clock tree and -135.9 ps at the end of its global route (833 overflow), and its detailed route leaves one violation. The final stage reads -150.2 ps at SS (TNS -12.46 ns) and -36.1 ps of hold. Its whole sign-off passes ir (1.13% and 1.15% against 1.5%; run 64 failed at 5.29%), lvs, equiv, rtl, gatesim, power, bench, coverage and mutants; slack (-149.9 ps setup, hold -35.9 ps at FF, and in the shift mode -2.85 ns from `scan_en`, whose net at the top is a chain of 16 repeaters, and -118 ps of hold on `rst_n`), electrical (149 pins at SS), clocks (63.5 ps at TT on 8 pins) and routing (one M6 short at the column tile) are open. Its crossings and constrained checks failed on the shift SDC and the crossing list as they stood when the run started, and pass with the committed ones (`signoff run --only crossings` and `--only exceptions,constrained,sdc` on run 65).
 
 The project's stages go from synthesis through placement, clock tree, global and
 detailed routing, ECO rounds (Vt swaps, then repair with new routes for what changed),
@@ -171,14 +171,12 @@ Open, and listed in [signoff/pending](signoff/pending):
   die area goal and levels. Run 44 on the base revision's final tile views had 22,054
   overflow and 3,285 router violations, and its ECO stage stopped in the router with
   DRT-1231 on an egress scan flop's SE pin; the top's final stage reads its detailed
-  route, and its ECO stage has not been used since. The ir check passed in run 61's whole
-  sign-off, which put nothing under the tool row that said it lays each tile's whole
-  power on a single node (run 44: 5.9%), so that row was removed; on run 64 the check
-  fails at 5.29% at row tile 0, and the row chervil_xb:ir lists it. The project's own
-  check of the top's grid (`make check-ir`) fails on run 64: it finds 23 of the top's M5
-  supply wires ending up to 0.106 um inside row tile 1's north edge, and 11 of row tile
-  0's 42 supply pin shapes of each net not reached by the top's M6 (it read 0.609% and
-  0.617% on run 58's placed trial).
+  route, and its ECO stage has not been used since. The sign-off drop analysis feeds each supply pin of a
+  tile at the middle of its shape, so the top's grid now crosses the middle rows of the
+  row tiles' pins with M6 pairs of their own, and M7 runs at 5.4 um. Run 65's ir passes
+  at 1.13% and 1.15% (run 64: 5.29%), and `make check-ir` passes on run 65's final database at
+  0.42% and 0.38%. Its routed top has one M6 short at the column
+  tile's edge (gnt_col[47]).
 - The bounding box of the new outline is 162,142 um2 against the specification's
   141,264 um2 (the goal die_area_um2). The first floorplan, the column buffer change and
   the outline derived again after it are its three attempts; what limits it is the row
