@@ -60,7 +60,10 @@ set_input_delay {*}$core -clock_fall -max 3000 [get_ports scan_en]
 set_input_delay {*}$core -clock_fall -min 0 [get_ports scan_en]
 set_input_delay {*}$register -clock_fall -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$register -clock_fall -min 0 -add_delay [get_ports scan_en]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# Only scan insertion gives the register domain's flops a scan enable.
+if {[llength [get_pins -quiet u_reg_bridge.*/SE]]} {
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+}
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # The tiles time their own enable trees from 4000 ps after the falling edge, so the top's
