@@ -224,8 +224,12 @@ Open, and listed in [signoff/pending](signoff/pending):
   drc, lvs, ir, gatesim, mutants among them), fails on the cell count (63,075) and is
   open on slack: the mask registers at -22.4 ps at SS, where the NOR2x1 that drives a
   queue's empty net now reaches the spare through 16.3 fF, and the base revision's
-  three outputs. The stage makes no Vt swap after its extraction yet. The ECO
-  revision's top has not been built on the new outline.
+  three outputs. The stage makes no Vt swap after its extraction yet. Run 65
+  rebuilt the floor stage on the rebuilt row tile with the same figures (26 checks pass)
+  and built the ECO revision's top on the new outline (`make flow-chervil_xb_eco-gds`).
+  That top's whole sign-off ran while the top's shift SDC was being changed, so its
+  crossings and exceptions results are void, and a run on the committed files is still
+  to come.
 
 ## Required tools
 
