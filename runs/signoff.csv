@@ -13,16 +13,16 @@ chervil_xb,bench_zero_load_latency_cycles,8
 chervil_xb,cell_area_um2,3386.51
 chervil_xb,core_area_um2,161208
 chervil_xb,die_area_um2,162142
-chervil_xb,excepted_endpoints,256
-chervil_xb,exceptions,18
-chervil_xb,hold_slack_ns,-0.096617
-chervil_xb,max_delays_ns,1.176
+chervil_xb,excepted_endpoints,10704
+chervil_xb,exceptions,20
+chervil_xb,hold_slack_ns,-0.117556
+chervil_xb,max_delays_ns,15.8734
 chervil_xb,multicycles,3
 chervil_xb,period_ns,1.176
 chervil_xb,power_mw,529.848
-chervil_xb,setup_slack_ns,-0.138131
+chervil_xb,setup_slack_ns,-2.84657
 chervil_xb,synth_cells,8955
-chervil_xb,timed_endpoints,22954
+chervil_xb,timed_endpoints,26440
 chervil_xb,wire_length_um,749244
 xb_col_tile,bench_flits_per_column_cycle,0.9286
 xb_col_tile,bench_stall_other_columns_flits_per_cycle,0.9482
