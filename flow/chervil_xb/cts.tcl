@@ -1,6 +1,7 @@
 # Top clock tree: trunks to the register regions and the tile pins, balanced to the tiles' insertion
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
+source $::env(FLOW_ROOT)/flow/chervil_xb/shift_hold.tcl
 
 read_stage $build/5_place.odb
 set db [ord::get_db]
@@ -149,14 +150,157 @@ proc place_chains {} {
 place_chains
 detailed_placement
 
+# The sink nearest the centre of a group of sinks
+proc central_sink {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $iterms]}]
+    set centre_y [expr {$sum_y / [llength $iterms]}]
+    set best_distance inf
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance < $best_distance} {
+            set best [list $x $y]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Scan-enable tree
+# The placement stage buffers scan_en as one net of some 3,500 SE pins, spread along the
+# west and south strips, and in run 65 repair_design made of it a chain of 37 repeaters
+# from the pin on the north edge to the egress stage, each driving about 70 pins: 4.5 ns at
+# the slow corner, where the shift mode leaves some 1.6 ns (-2.85 ns), and 2.2 ns to the
+# column tile's scan_en pin, where its bound leaves 0.9 ns. That buffering is taken out
+# and the enable is built again as a tree by place: the SE pins in groups of at most
+# enable_leaf_fanout, each group behind a BUFx4f at its central pin, then those buffers in
+# groups of at most enable_fanout, each behind a BUFx12f at its central member, and so on
+# up to a BUFx12f at the pin. Each set is cut across its wider
+# side into as many groups as the fanout needs, of nearly equal counts. Long branches get
+# repeaters with the other long wires below.
+set enable_leaf_fanout 24
+set enable_fanout 8
+
+proc enable_groups {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs {}
+    set ys {}
+    foreach item $items {
+        lassign [[lindex $item 0] getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed {}
+    foreach item $items x $xs y $ys {
+        lappend keyed [list [expr {$width >= $height ? $x : $y}] $item]
+    }
+    set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set parts [expr {([llength $sorted] + $limit - 1) / $limit}]
+    set split [expr {round(double([llength $sorted]) * ($parts / 2) / $parts)}]
+    return [concat [enable_groups [lrange $sorted 0 [expr {$split - 1}]] $limit] \
+        [enable_groups [lrange $sorted $split end] $limit]]
+}
+
+set enable_cells 0
+proc enable_buffer {master loads} {
+    global db block enable_cells
+    set inst [odb::dbInst_create $block [$db findMaster $master] scan_enable_buf_$enable_cells]
+    set net [odb::dbNet_create $block scan_enable_net_$enable_cells]
+    [$inst findITerm Y] connect $net
+    foreach load $loads {
+        $load connect $net
+    }
+    $inst setLocation {*}[central_sink $loads]
+    $inst setPlacementStatus PLACED
+    incr enable_cells
+    return [$inst findITerm A]
+}
+
+# The pin's net and every buffer behind it
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_pins {}
+set tile_pins {}
+set old_buffers {}
+set nets [list $enable_net]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} {
+            lappend tile_pins $iterm
+        } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+            lappend enable_pins $iterm
+        } elseif {[string match BUF* $master]} {
+            lappend old_buffers $inst
+            lappend nets [[$inst findITerm Y] getNet]
+        } else {
+            puts "Error: scan_en reaches [$inst getName]/[[$iterm getMTerm] getName] ($master), neither an SE pin, a tile pin nor a buffer"
+            exit 1
+        }
+    }
+}
+foreach iterm [concat $enable_pins $tile_pins] {
+    $iterm disconnect
+}
+foreach inst $old_buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "cts: scan_en reaches [llength $enable_pins] SE pins and [llength $tile_pins] tile pins; [llength $old_buffers] buffers taken out"
+
+set items {}
+foreach group [enable_groups [lmap pin $enable_pins {list $pin}] $enable_leaf_fanout] {
+    lappend items [list [enable_buffer BUFx4f_ASAP7_75t_L [lmap item $group {lindex $item 0}]]]
+}
+set levels 1
+while {[llength $items] > $enable_fanout} {
+    set next {}
+    foreach group [enable_groups $items $enable_fanout] {
+        lappend next [list [enable_buffer BUFx12f_ASAP7_75t_L [lmap item $group {lindex $item 0}]]]
+    }
+    set items $next
+    incr levels
+}
+# The root stands just inside the pin, and the tiles' pins get a root of their own there, so
+# that their net, which repair buffers below, is a trunk that passes no tree level.
+set box [[$block findBTerm scan_en] getBBox]
+foreach loads [list [lmap item $items {lindex $item 0}] $tile_pins] {
+    set root [enable_buffer BUFx12f_ASAP7_75t_L $loads]
+    [$root getInst] setLocation [$box xMin] [expr {[$box yMin] - round(2 * $dbu)}]
+    $root connect $enable_net
+}
+puts "cts: scan-enable tree of $enable_cells buffers on [incr levels] levels"
+
+
 # Repeaters on the long wires
 # Many chains hold one or two buffers for 400 to 550 um of wire (gnt_col[1] of run 58c: one
 # BUFx24 into 96 fF and 616 ps of wire after the clock tree). Every wire over 200 um gets
 # repeaters, and the chains are placed again, because repair puts the new buffers on the
 # tiles. A repeater of another net that lands in the middle of a row tile is up to 60 um
-# from the nearest row, beyond the legaliser's default reach of 100 rows.
+# from the nearest row, beyond the legaliser's default reach of 100 rows. The scan-enable
+# tree's branches are among them, with the case on scan_en lifted, since repair skips a
+# constant net.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 200
+set_case_analysis 0 [get_ports scan_en]
 place_chains
 detailed_placement -max_displacement {2500 300}
 
@@ -181,29 +325,6 @@ proc region_of {iterm} {
     global region_size
     lassign [$iterm getAvgXY] found x y
     return [format "region_%d_%d" [expr {int([um $x] / $region_size)}] [expr {int([um $y] / $region_size)}]]
-}
-
-# The sink nearest the centre of a group of sinks
-proc central_sink {iterms} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set centre_x [expr {$sum_x / [llength $iterms]}]
-    set centre_y [expr {$sum_y / [llength $iterms]}]
-    set best_distance inf
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-        if {$distance < $best_distance} {
-            set best [list $x $y]
-            set best_distance $distance
-        }
-    }
-    return $best
 }
 
 set clock_net [[$block findBTerm clk] getNet]
@@ -666,6 +787,7 @@ detailed_placement
 # Hold repair
 # Hold is kept 8 ps above zero, as in the tiles. The kit's HB delay cells are freed for it.
 estimate_parasitics -placement
+time_tester_hold
 unset_dont_use {HB*_ASAP7_75t_*}
 repair_timing -hold -hold_margin 8
 detailed_placement

@@ -5,6 +5,7 @@
 # is left to the detailed router.
 
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
+source $::env(FLOW_ROOT)/flow/chervil_xb/shift_hold.tcl
 
 read_kit
 read_db $build/6_cts.odb
@@ -134,6 +135,7 @@ global_route -start_incremental -allow_congestion
 repair_design -slew_margin 20 -cap_margin 10
 report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_passes 8 -skip_gate_cloning -skip_buffer_removal
+time_tester_hold
 unset_dont_use {HB*_ASAP7_75t_*}
 repair_timing -hold -hold_margin 8
 detailed_placement -max_displacement {2500 300}
