@@ -85,8 +85,14 @@ xb_row_tile_eco,bench_zero_load_latency_cycles,8
 xb_row_tile_eco,cell_area_um2,8820.45
 xb_row_tile_eco,core_area_um2,22205.9
 xb_row_tile_eco,die_area_um2,22866.1
+xb_row_tile_eco,eco_cells_added_or_moved,50
+xb_row_tile_eco,excepted_endpoints,32
+xb_row_tile_eco,exceptions,3
 xb_row_tile_eco,hold_slack_ns,0.00029
+xb_row_tile_eco,multicycles,3
 xb_row_tile_eco,period_ns,1.176
+xb_row_tile_eco,power_mw,125.824
 xb_row_tile_eco,setup_slack_ns,-0.022394
 xb_row_tile_eco,synth_cells,69473
+xb_row_tile_eco,timed_endpoints,32305
 xb_row_tile_eco,wire_length_um,552821
