@@ -207,4 +207,8 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 65   top, clock tree                        cts          -186.7  -20.72  +7.7                       105,150           41_register_port_and_grid
 65   top, global route and repair           grt          -135.9  -6.13   -0.9     833               105,264           41_register_port_and_grid
 65   top, detailed route and final          final        -150.2  -12.46  -36.1              1       105,264           41_register_port_and_grid
+66   top, scan-enable tree, tester hold     cts          -186.9  -19.73  +6.4                       105,160           42_scan_enable_tree
+66   top, global route and repair           grt          -130.4  -4.51   -2.2     1,603             105,216           42_scan_enable_tree
+66   top, detailed route and final          final        -184.7  -11.46  -25.6              5       105,216           42_scan_enable_tree
+66   top, ECO round (stopped in route)      eco          -138.3          0.0                523                       42_scan_enable_tree
 ===  =====================================  ===========  ======  ======  =======  ========  ======  ========  ======  =========================

@@ -18,7 +18,7 @@ The top's picture is its placement in run 65, on the views of the routed tiles
 row tile's is its final database (run 56). The placed pictures of the row tile and the
 column tile (runs/xb_row_tile_placement.png, runs/xb_col_tile_placement.png, runs 56 and
 60) colour the cells by unit, and runs/xb_col_tile_routed.png shows run 60's route.
-runs/chervil_xb_routed.png shows the top's route of run 65 with the tiles' own layout merged in.
+runs/chervil_xb_routed.png shows the top's route of run 66 (the same placement as run 65) with the tiles' own layout merged in.
 The pictures are written by `make picture-LEVEL` (scripts/layout_picture.py) from a
 placed database and by `make picture-routed-LEVEL` (scripts/gds_picture.py) from a routed
 level's GDS, and cut to a palette by pngquant.
@@ -48,7 +48,7 @@ rest on the kit's typical-only macro views and are estimates.
 | Murphi models (credit scheme, row pipeline) | no error | no error, 378,352 and 16,734 states | `make model`, [doc/model_checking.rst](doc/model_checking.rst) |
 | Placed setup slack, row tile | no worse than -59 ps | -23.8 ps placed (TNS -0.28 ns), -7.2 ps after the clock tree, -32.3 ps at global route (run 56, the same as run 54; new outline, column buffer change); base revision -9.2 ps placed (run 48) | runs/39_row_tile_route.rst, runs/36_outline_row_tile.rst |
 | Placed setup slack, column tile | no worse than -59 ps | -25.1 ps placed (TNS -0.89 ns), -49.4 ps after the clock tree, -42.1 ps at global route with no overflow (run 60); run 57a had -27.9, -47.8 and -44.3 ps | runs/37_col_tile_closure.rst |
-| Placed setup slack, top | no worse than -59 ps | -111.7 ps placed (TNS -0.42 ns), -186.7 ps after the clock tree and -135.9 ps (TNS -6.13 ns) at global route after repair, on the routed tiles' views (run 65, open); run 64 had -248.1, -187.4 and -96.4 ps; -62.5 ps (TNS -0.15 ns) on interim views of row tile run 56's global route (run 58, an estimate); -826.9 ps on the routed tiles' views of runs 42 and 39 (run 44), where the column tile's view carries its routed misses | runs/39_row_tile_route.rst, runs/30_top_first_gds.rst |
+| Placed setup slack, top | no worse than -59 ps | -111.7 ps placed (TNS -0.42 ns, run 65), -186.9 ps after the clock tree and -130.4 ps (TNS -4.51 ns) at global route after repair, on the routed tiles' views (run 66 on run 65's placement, open); run 65 had -186.7 and -135.9 ps; run 64 had -248.1, -187.4 and -96.4 ps; -62.5 ps (TNS -0.15 ns) on interim views of row tile run 56's global route (run 58, an estimate); -826.9 ps on the routed tiles' views of runs 42 and 39 (run 44), where the column tile's view carries its routed misses | runs/39_row_tile_route.rst, runs/30_top_first_gds.rst |
 | Routed setup slack, row tile | no worse than 0 at sign-off | -20.2 ps at SS on three request outputs of row 0 (3 of 548 outputs), TT and FF met; register setup and hold met at every corner (open; run 48 had -53.2 ps) | whole `signoff run signoff/xb_row_tile.toml` on run 56, runs/39_row_tile_route.rst |
 | Utilisation at placement | 52% row tile, 50% column tile | row tile 52.3% placed and 53.8% final (run 56); column tile 50.4% final (run 57a), 51% in run 60's final report (4,936 um2) | `scripts/check_utilisation.tcl` on the placed and final databases, runs/39_row_tile_route.rst, runs/37_col_tile_closure.rst |
 | Top channels | at most 12 um | 9.91 to 11.94 um on the final database (12.07 um at the west arm's north strip in run 17, before the strips went to 11.8 um) | `make checks` (scripts/check_channels.tcl) on run 44 |
@@ -57,9 +57,9 @@ rest on the kit's typical-only macro views and are estimates.
 | Cells at synthesis | estimates 21,000 row tile, 23,000 column tile, 10,000 top | 54,577, 48,207, 8,960 | the synthesis of runs 13, 11 and 15 (runs/09_pool_depth.rst) |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100%, one unreachable case excluded | `signoff run signoff/chervil_xb.toml --only coverage` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
-| Global route overflow | none | row tile 0 (run 56), column tile 0 (runs 57a and 60); top 833 after ten rounds on the routed tiles' views (run 65, open, 670 of it on M6; 642 in run 64; 919 in run 62 before the grid's M6 pairs moved off the tiles' pin rows), 5,615 after ten rounds on interim tile views (run 58d; 27,381 in run 58a), 22,054 on the base revision's final views (run 44), open | runs/39_row_tile_route.rst, runs/37_col_tile_closure.rst, runs/38_top_routing_trials.rst |
-| Whole sign-off, row tile | SIGNOFF PASS | run 65 (the same database as run 56, rebuilt from an empty build folder, with the shift mode timing the scan-enable tree): 24 checks pass, open on size, slack and routing with the same figures as run 56; the record failed on the SDC change's new figures and was written again. Run 56: 23 checks pass (drc, lvs, ir at 0.77% and 0.82%, equiv, gatesim, power, electrical, mutants among them); size fails (63,576 cells against at most 63,000) and is listed in signoff/pending; slack (-20.2 ps at SS) and routing (three M4 shorts) are open. The run also failed on the record of figures, since written, and on a stale pending row, since removed | `signoff run signoff/xb_row_tile.toml` on run 56, runs/39_row_tile_route.rst |
-| Whole sign-off, column tile and top | SIGNOFF PASS | column tile run 65 (the same database as run 60, shift mode timing the scan-enable tree): 24 checks pass and the record was written again after the SDC change; run 64: SIGNOFF OPEN, 25 checks pass (drc, lvs, routing, ir, equiv, gatesim, power, mutants and record among them); slack (-92.2 ps at SS, outputs -23.7 ps) and electrical (13 pins over the slew limit at SS) are open and listed. Top: run 61 (run 59a's tree, routed, before the grid's M6 pairs moved) passed 20 checks and was open on slack, electrical, clocks, routing, lvs, drc, goals and levels; run 64: SIGNOFF FAIL, 20 checks pass, routing, lvs and drc clean, ir fails (5.29% at row tile 0), slack (-138.1 ps at SS, hold -22.7 ps), electrical (110 pins), clocks (61.2 ps at TT), levels and goals open; the base revision's run 44 was OPEN with slack, electrical, clocks, routing, drc, lvs and ir listed | `signoff run signoff/xb_col_tile.toml` on run 64 (runs/40_top_route.rst, runs/37_col_tile_closure.rst); runs/40_top_route.rst (top, run 61); runs/30_top_first_gds.rst (top, run 44) |
+| Global route overflow | none | row tile 0 (run 56), column tile 0 (runs 57a and 60); top 1,603 after ten rounds on the routed tiles' views (run 66, open, 1,405 of it on M6; 833 in run 65, 670 on M6; 642 in run 64; 919 in run 62 before the grid's M6 pairs moved off the tiles' pin rows), 5,615 after ten rounds on interim tile views (run 58d; 27,381 in run 58a), 22,054 on the base revision's final views (run 44), open | runs/39_row_tile_route.rst, runs/37_col_tile_closure.rst, runs/38_top_routing_trials.rst |
+| Whole sign-off, row tile | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass, open on size, slack and routing (the whole run of this session on run 65's database, the same as run 56's). Run 65 (rebuilt from an empty build folder, with the shift mode timing the scan-enable tree): 24 checks pass, open on size, slack and routing with the same figures as run 56; the record failed on the SDC change's new figures and was written again. Run 56: 23 checks pass (drc, lvs, ir at 0.77% and 0.82%, equiv, gatesim, power, electrical, mutants among them); size fails (63,576 cells against at most 63,000) and is listed in signoff/pending; slack (-20.2 ps at SS) and routing (three M4 shorts) are open. The run also failed on the record of figures, since written, and on a stale pending row, since removed | `signoff run signoff/xb_row_tile.toml` on run 56, runs/39_row_tile_route.rst |
+| Whole sign-off, column tile and top | SIGNOFF PASS | column tile: SIGNOFF OPEN, 25 checks pass, open on slack and electrical (the whole run of this session on run 65's database, the same as run 60's); run 65: 24 checks pass and the record was written again after the SDC change; run 64: SIGNOFF OPEN, 25 checks pass (drc, lvs, routing, ir, equiv, gatesim, power, mutants and record among them); slack (-92.2 ps at SS, outputs -23.7 ps) and electrical (13 pins over the slew limit at SS) are open and listed. Top: run 66 (runs/42_scan_enable_tree.rst): SIGNOFF FAIL, 22 checks pass (ir, clocks, crossings, constrained, equiv, gatesim, mutants and record among them), lvs and drc fail on the M6 and V6 shorts with VDD at the column tile, which were listed after the run started; slack (-184.7 ps at SS, hold -25.6 ps at FF; the shift mode meets setup), electrical (151 pins), routing, levels and goals open. The ECO top on the same layout: see below. Run 61 (run 59a's tree, routed, before the grid's M6 pairs moved) passed 20 checks and was open on slack, electrical, clocks, routing, lvs, drc, goals and levels; run 64: SIGNOFF FAIL, 20 checks pass, routing, lvs and drc clean, ir fails (5.29% at row tile 0), slack (-138.1 ps at SS, hold -22.7 ps), electrical (110 pins), clocks (61.2 ps at TT), levels and goals open; the base revision's run 44 was OPEN with slack, electrical, clocks, routing, drc, lvs and ir listed | `signoff run signoff/xb_col_tile.toml` on run 64 (runs/40_top_route.rst, runs/37_col_tile_closure.rst); runs/40_top_route.rst (top, run 61); runs/30_top_first_gds.rst (top, run 44) |
 | Top clock tree against the tiles | within 30 ps | +4.3 to +11.1 ps (SS) and +1.5 to +12.1 ps (FF) from the top's registers' mean, the tiles' pins plus the insertion that their views carry, in the clock-tree stage of run 64 on the routed tiles' views (placement parasitics, not yet measured by `make checks` on a final database); run 44 on the base revision: -40.8 to +31.4 ps (SS) | the clock-tree stage's own report (flow/chervil_xb/cts.tcl), runs/40_top_route.rst; runs/30_top_first_gds.rst |
 | Flat timing across the levels | setup and hold met, tiles' mean clock insertion within 30 ps | slow setup -939.9 ps (column tile's match and read bus), hold -54.4 ps (ingress), tiles' means 72.1 ps apart (SS), 59.4 ps (FF) (open) | `make checks` (scripts/flat_timing.tcl) on the final databases of runs 42, 39 and 44, runs/30_top_first_gds.rst |
 
@@ -115,7 +115,22 @@ Where each level stands on the current RTL:
   lvs, routing, ir, equiv, gatesim, power, mutants among them) and is open on slack
   (-92.2 ps at SS, outputs -23.7 ps) and electrical (13 pins over the slew limit at SS,
   ten of them loads of one match net, `issued[9]`; no scan-enable pin).
-- Top (runs/41_register_port_and_grid.rst): run 65, on the views of the rebuilt tiles, with the register bridge mend and the row tiles' own M6 grid with M7 at 5.4 um, places at -111.7 ps at SS, reads -186.7 ps after its clock tree and -135.9 ps at the end of its global route (833 overflow), and its detailed route leaves one violation. The final stage reads -150.2 ps at SS (TNS -12.46 ns) and -36.1 ps of hold. Its whole sign-off passes ir (1.13% and 1.15% against 1.5%; run 64 failed at 5.29%), lvs, equiv, rtl, gatesim, power, bench, coverage and mutants; slack (-149.9 ps setup, hold -35.9 ps at FF, and in the shift mode -2.85 ns from `scan_en`, whose net at the top is a chain of 16 repeaters, and -118 ps of hold on `rst_n`), electrical (149 pins at SS), clocks (63.5 ps at TT on 8 pins) and routing (one M6 short at the column tile) are open. Its crossings and constrained checks failed on the shift SDC and the crossing list as they stood when the run started, and pass with the committed ones (`signoff run --only crossings` and `--only exceptions,constrained,sdc` on run 65).
+- Top (runs/42_scan_enable_tree.rst): run 66 builds the top again from its clock tree
+  stage on run 65's placement (run 65: runs/41_register_port_and_grid.rst, with the
+  register bridge mend and the row tiles' own M6 grid). Its clock tree stage takes out
+  the chain of repeaters that placement had made of `scan_en` and builds the enable as a
+  tree by place, with a trunk of its own to the tiles' pins, and its hold repairs time
+  the tester inputs (`rst_n`, `reg_rst_n`, `scan_in`) as the shift mode does
+  (flow/chervil_xb/shift_hold.tcl). It reads -186.9 ps at SS after its clock tree,
+  -130.4 ps at the end of its global route (1,603 overflow, 1,405 of it on M6), and its
+  detailed route leaves five violations. The final stage reads -184.7 ps at SS (TNS
+  -11.46 ns) and -25.6 ps of hold. Its whole sign-off passes 22 checks, ir, equiv,
+  gatesim, bench, coverage and mutants among them, and now clocks; the shift mode meets
+  setup at every corner (run 65: -2.85 ns from `scan_en`) and its hold at SS (run 65:
+  -118 ps on `rst_n`). Open: slack (setup -184.7 ps, row tile 0's `req_single[6]` into
+  the column tile; hold -25.6 ps at FF at the ingress registers), electrical (151 pins at
+  SS), routing, lvs and drc (six M6 shorts at the column tile's west pins, two of them
+  with VDD through V6).
 
 The project's stages go from synthesis through placement, clock tree, global and
 detailed routing, ECO rounds (Vt swaps, then repair with new routes for what changed),
@@ -175,14 +190,21 @@ Open, and listed in [signoff/pending](signoff/pending):
   tile at the middle of its shape, so the top's grid now crosses the middle rows of the
   row tiles' pins with M6 pairs of their own, and M7 runs at 5.4 um. Run 65's ir passes
   at 1.13% and 1.15% (run 64: 5.29%), and `make check-ir` passes on run 65's final database at
-  0.42% and 0.38%. Its routed top has one M6 short at the column
-  tile's edge (gnt_col[47]).
+  0.42% and 0.38%; run 66's whole sign-off passes ir too. Run 65's routed top had one M6
+  short at the column tile's edge (gnt_col[47]); run 66's has six there, two of them with
+  VDD, which fail lvs and drc. An ECO round on run 66's routed top
+  (flow/chervil_xb/eco_apply.tcl, `make flow-chervil_xb-eco`) repaired slew, setup to
+  -138.3 ps and hold on its own estimates, but its detailed route of 2,374 nets still had
+  523 violations after twelve iterations and was stopped, so the final stage still reads
+  the detailed route.
 - The bounding box of the new outline is 162,142 um2 against the specification's
   141,264 um2 (the goal die_area_um2). The first floorplan, the column buffer change and
   the outline derived again after it are its three attempts; what limits it is the row
   tile's area at 52% utilisation (runs/36_outline_row_tile.rst).
-- Flat timing (`make checks`) needs a final top and has not run on the current RTL. On
-  the base revision (row tile run 42, column tile run 39, top run 44;
+- Flat timing (`make checks` on run 66, runs/42_scan_enable_tree.rst) reads -257.6 ps of
+  setup at SS, row tile 0's `req_single` into the column tile's match, -4.7 ps of hold at
+  the ingress registers and the tiles' mean insertions 81.6 ps apart at SS; the top-clock
+  check puts row tile 3 73.3 ps before the top's registers at SS. On the base revision (row tile run 42, column tile run 39, top run 44;
   runs/30_top_first_gds.rst) it read slow setup -939.9 ps, most of it inside the column
   tile, hold -54.4 ps at the ingress registers, and the tiles' mean clock insertions
   72.1 ps apart at SS against 30 ps. On the current tiles the project's SLVT,
@@ -225,11 +247,15 @@ Open, and listed in [signoff/pending](signoff/pending):
   open on slack: the mask registers at -22.4 ps at SS, where the NOR2x1 that drives a
   queue's empty net now reaches the spare through 16.3 fF, and the base revision's
   three outputs. The stage makes no Vt swap after its extraction yet. Run 65
-  rebuilt the floor stage on the rebuilt row tile with the same figures (26 checks pass)
-  and built the ECO revision's top on the new outline (`make flow-chervil_xb_eco-gds`).
-  That top's whole sign-off ran while the top's shift SDC was being changed, so its
-  crossings and exceptions results are void, and a run on the committed files is still
-  to come.
+  rebuilt the floor stage on the rebuilt row tile with the same figures; its whole
+  sign-off of run 66 (the same database) passes 27 checks and is open on size, slack and
+  routing. The ECO revision's top (`make flow-chervil_xb_eco-gds`) takes run 66's base
+  top with that row tile; its whole sign-off has the base top's open items, since the
+  top's own layout is the same. Its frozen check cannot run: sign-off stops it with an
+  error when the start database is the final layout itself, which the ECO top's is,
+  because the floor changes only the row tile. That item stays open in signoff/pending
+  with a reason that starts with 'tool:'; the ECO row tile's own frozen check, which
+  passes, stands in for it.
 
 ## Required tools
 
