@@ -145,3 +145,6 @@ row tile 3, whose clock pin plus insertion sits 73.3 ps before the top's registe
 slow corner reads -257.6 ps of setup, row tile 0's ``req_single`` into the column tile's
 match, -4.7 ps of hold at the ingress registers, and the tiles' mean insertions 81.6 ps
 apart.
+At the fast corner setup passes (+181.7 ps) and hold reads -47.0 ps at the ingress
+registers, -21.3 ps into an egress spare register and -16.8 ps from row tile 1's
+statistics data into the register bridge, with the tiles' insertions 63.6 ps apart.
