@@ -191,7 +191,10 @@ column tile, run 60          203.8 ps  155.7 ps  127.7 ps
 On these views the top's clock tree stage puts every tile within 11.2 ps of the
 top registers' mean at SS and FF on placement parasitics, the column tile aimed
 15 ps after it (run 70). On the routed top the row tiles read up to 71.7 ps early
-at SS (row tile 3; ``make checks`` on run 70), which is open and listed. The
+at SS (row tile 3, run 70's route); the ECO stage brings each tile within 15 ps of
+its target at SS by Vt swaps on its own branch, and ``make checks`` on run 71 puts
+them within 17.8 ps at SS and up to 39.3 ps early at FF (row tile 3), which is open
+and listed. The
 top's own timing views carry the whole block's insertion in the same way, so a
 chip tree only has to deliver ``clk`` and ``reg_clk`` to their pins.
 

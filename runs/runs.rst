@@ -221,4 +221,5 @@ Run  Level and change                       Stage        WNS ps  TNS ns  Hold ps
 70   top, global route and repair           grt          -93.9   -1.23   -59.7    1,094             105,242           44_top_clock_branches
 70   top, detailed route and final          final        -116.9  -4.80   -22.2              1       105,242   19,252  44_top_clock_branches
 70   top, ECO stage (stopped in route)      eco                                             55,119                    44_top_clock_branches
+71   top, ECO stage by Vt swaps and final   final        -113.5  -3.94   -20.2              0       105,242   19,252  45_top_vt_eco
 ===  =====================================  ===========  ======  ======  =======  ========  ======  ========  ======  =========================

@@ -23,8 +23,44 @@
 # ECO stage (eco_fix.tcl) aims at the same figure.
 set tile_offset [dict create u_col_tile 15.0]
 
-proc balance_tile_clocks {prefix delay_master delay_step tile_offset on_reconnect} {
+# A tile's clock against the top registers' mean top_mean at the slow corner, in ps: the
+# arrival at its clk pin plus the mean insertion that its view carries
+proc tile_clock_offset {inst top_mean} {
     global tile_views
+    set master [$inst getMaster]
+    set path $tile_views/[$master getName]/views/[$master getName]_SS.clock
+    set file [open $path]
+    set insertion [string trim [read $file]]
+    close $file
+    # The vertex's paths are read as they stand, so the arrivals are brought up to date first.
+    sta::find_timing
+    set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
+    set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
+    return [expr {$arrival + $insertion - $top_mean}]
+}
+
+# The branch from a tile's clk pin back up to the trunk, the tile's end first: each buffer
+# on it drives only the next
+proc tile_clock_branch {inst} {
+    set branch {}
+    set net [[$inst findITerm clk] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [llength [$net getITerms]] != 2} {
+            break
+        }
+        lappend branch $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $branch
+}
+
+proc balance_tile_clocks {prefix delay_master delay_step tile_offset on_reconnect} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set top_mean [mean_clock_arrival clk slow]
@@ -32,38 +68,16 @@ proc balance_tile_clocks {prefix delay_master delay_step tile_offset on_reconnec
     set new_cells {}
     set removed 0
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock]} {
+        if {![[$inst getMaster] isBlock]} {
             continue
         }
         set name [$inst getName]
-        set path $tile_views/[$master getName]/views/[$master getName]_SS.clock
-        set file [open $path]
-        set insertion [string trim [read $file]]
-        close $file
-        set vertex [lindex [[get_pins $name/clk] vertices] 0]
-        set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
-        set off [expr {$arrival + $insertion - $top_mean}]
+        set off [tile_clock_offset $inst $top_mean]
         set target [expr {[dict exists $tile_offset $name] ? [dict get $tile_offset $name] : 0.0}]
         set count [expr {int(round(($target - $off) / $delay_step))}]
         puts [format "%s: %s sees the edge %+.1f ps from the top registers, %+d delay cells" $prefix $name $off $count]
 
-        # The branch from the tile's pin back up to the trunk: each buffer drives only the next
-        set branch {}
-        set net [[$inst findITerm clk] getNet]
-        while {1} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "" || [llength [$net getITerms]] != 2} {
-                break
-            }
-            lappend branch $driver
-            set net [[$driver findITerm A] getNet]
-        }
+        set branch [tile_clock_branch $inst]
         set last [lindex $branch 0]
         if {$count > 0} {
             lassign [$last getLocation] x y
@@ -113,4 +127,81 @@ proc balance_tile_clocks {prefix delay_master delay_step tile_offset on_reconnec
     }
     puts "$prefix: [llength $new_cells] delay cells added, $removed taken out"
     return [list $new_cells $removed]
+}
+
+# The tiles' clock by Vt swaps alone
+# The kit's R, L and SL flavours of a buffer share one layout, so a swap on a tile's branch
+# moves its clock without a new cell or route. A tile more than tolerance ps from its target
+# has its branch cells swapped one flavour at a time, slower (SL to L to R) if it sees the
+# edge early and faster if late, until it is within tolerance or no swap brings it nearer:
+# of the swaps that bring it within tolerance the one that moves it least, and while none
+# does, the one that brings it nearest its target. A tile is brought no nearer than
+# that, since each picosecond that a row tile moves trades setup into the column tile
+# against setup out of it. Returns the swaps as {instance master} pairs.
+proc vt_twin {master direction} {
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem vt]} {
+        return ""
+    }
+    set order {R L SL}
+    set index [expr {[lsearch -exact $order $vt] + ($direction eq "slower" ? -1 : 1)}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    return $stem[lindex $order $index]
+}
+
+proc balance_tile_clocks_by_vt {prefix tile_offset tolerance} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set top_mean [mean_clock_arrival clk slow]
+    puts [format "%s: top registers' mean clock arrival %.1f ps at SS" $prefix $top_mean]
+    set swaps {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set target [expr {[dict exists $tile_offset $name] ? [dict get $tile_offset $name] : 0.0}]
+        set off [tile_clock_offset $inst $top_mean]
+        set start $off
+        set branch [tile_clock_branch $inst]
+        set count 0
+        while {abs($off - $target) > $tolerance} {
+            set direction [expr {$off < $target ? "slower" : "faster"}]
+            set best ""
+            set best_error [expr {abs($off - $target)}]
+            set within ""
+            foreach cell $branch {
+                set master [[$cell getMaster] getName]
+                set twin [vt_twin $master $direction]
+                if {$twin eq ""} {
+                    continue
+                }
+                $cell swapMaster [$db findMaster $twin]
+                set trial [tile_clock_offset $inst $top_mean]
+                $cell swapMaster [$db findMaster $master]
+                set error [expr {abs($trial - $target)}]
+                if {$error <= $tolerance && ($within eq "" || abs($trial - $off) < abs([lindex $within 2] - $off))} {
+                    set within [list $cell $twin $trial]
+                }
+                if {$error < $best_error - 0.05} {
+                    set best [list $cell $twin $trial]
+                    set best_error $error
+                }
+            }
+            if {$within ne ""} {
+                set best $within
+            }
+            if {$best eq ""} {
+                break
+            }
+            lassign $best cell twin off
+            $cell swapMaster [$db findMaster $twin]
+            lappend swaps [list [$cell getName] $twin]
+            incr count
+        }
+        puts [format "%s: %s from %+.1f to %+.1f ps from the top registers (target %+.1f), %d swaps on its branch of %d cells" \
+            $prefix $name $start $off $target $count [llength $branch]]
+    }
+    return $swaps
 }

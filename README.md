@@ -13,12 +13,12 @@ outline around the chip's statistics block.
 
 ![Row tile routed, run 56: all layers, each routing layer alone with its wire cover, and the power grid](runs/xb_row_tile_routed.png)
 
-The top's picture is its placement in run 67 (which run 70 routes), on the views of the
+The top's picture is its placement in run 67 (which runs 70 and 71 route), on the views of the
 routed tiles (run 65, the same layouts as runs 56 and 60), cells coloured by unit; the
 row tile's is its final database (run 56). The placed pictures of the row tile and the
 column tile (runs/xb_row_tile_placement.png, runs/xb_col_tile_placement.png, runs 56 and
 60) colour the cells by unit, and runs/xb_col_tile_routed.png shows run 60's route.
-runs/chervil_xb_routed.png shows the top's route of run 70 (run 67's placement) with the tiles' own layout merged in.
+runs/chervil_xb_routed.png shows the top's route of run 71 (run 70's route after the ECO stage) with the tiles' own layout merged in.
 The pictures are written by `make picture-LEVEL` (scripts/layout_picture.py) from a
 placed database and by `make picture-routed-LEVEL` (scripts/gds_picture.py) from a routed
 level's GDS, and cut to a palette by pngquant.
@@ -52,16 +52,16 @@ rest on the kit's typical-only macro views and are estimates.
 | Routed setup slack, row tile | no worse than 0 at sign-off | -20.2 ps at SS on three request outputs of row 0 (3 of 548 outputs), TT and FF met; register setup and hold met at every corner (open; run 48 had -53.2 ps) | whole `signoff run signoff/xb_row_tile.toml` on run 56, runs/39_row_tile_route.rst |
 | Utilisation at placement | 52% row tile, 50% column tile | row tile 52.3% placed and 53.8% final (run 56); column tile 50.4% final (run 57a), 51% in run 60's final report (4,936 um2) | `scripts/check_utilisation.tcl` on the placed and final databases, runs/39_row_tile_route.rst, runs/37_col_tile_closure.rst |
 | Top channels | at most 12 um | 9.91 to 11.94 um on the final database (12.07 um at the west arm's north strip in run 17, before the strips went to 11.8 um) | `make checks` (scripts/check_channels.tcl) on run 44 |
-| SLVT share of cells | at most 25% | row tile 24.2% (run 56), column tile 22.9% (run 57a) on their final databases, and 23.0% (9,368 of 40,809 cells) in run 60's final report; top 6.9% (1,347 of 19,456 cells) in run 64's final report, 5.0% in run 44 (base revision) | `scripts/check_slvt.tcl` |
+| SLVT share of cells | at most 25% | row tile 24.2% (run 56), column tile 22.9% (run 57a) on their final databases, and 23.0% (9,368 of 40,809 cells) in run 60's final report; top 8.0% on run 71's final database, 6.9% (1,347 of 19,456 cells) in run 64's final report, 5.0% in run 44 (base revision) | `scripts/check_slvt.tcl` |
 | Outline | L around the statistics block in the northeast quarter; bounding box at most 141,264 um2 | notch of 137.1 x 303.8 um, the whole quarter (137.1 x 295.7 um) and more; bounding box 274.212 x 591.300 um, 162,142 um2 (open) | top floorplan of run 54 on interim views, runs/36_outline_row_tile.rst |
 | Cells at synthesis | estimates 21,000 row tile, 23,000 column tile, 10,000 top | 54,577, 48,207, 8,960 | the synthesis of runs 13, 11 and 15 (runs/09_pool_depth.rst) |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100%, one unreachable case excluded | `signoff run signoff/chervil_xb.toml --only coverage` |
 | Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
-| Global route overflow | none | row tile 0 (run 56), column tile 0 (runs 57a and 60); top 1,094 after ten rounds on the routed tiles' views (run 70, open, 989 of it on M6; 1,603 in run 66, 1,405 on M6; 833 in run 65, 670 on M6; 642 in run 64; 919 in run 62 before the grid's M6 pairs moved off the tiles' pin rows), 5,615 after ten rounds on interim tile views (run 58d; 27,381 in run 58a), 22,054 on the base revision's final views (run 44), open | runs/39_row_tile_route.rst, runs/37_col_tile_closure.rst, runs/38_top_routing_trials.rst |
+| Global route overflow | none | row tile 0 (run 56), column tile 0 (runs 57a and 60); top 1,094 after ten rounds on the routed tiles' views (run 70, which run 71 keeps; open, 989 of it on M6, while the congestion report of the same route sums 99 in 89 gcells, runs/45_top_vt_eco.rst; 1,603 in run 66, 1,405 on M6; 833 in run 65, 670 on M6; 642 in run 64; 919 in run 62 before the grid's M6 pairs moved off the tiles' pin rows), 5,615 after ten rounds on interim tile views (run 58d; 27,381 in run 58a), 22,054 on the base revision's final views (run 44), open | runs/39_row_tile_route.rst, runs/37_col_tile_closure.rst, runs/38_top_routing_trials.rst |
 | Whole sign-off, row tile | SIGNOFF PASS | SIGNOFF OPEN, 24 checks pass, open on size, slack and routing (the whole run after the register bridge's second mend, on run 65's database, the same as run 56's; its figures written to runs/signoff.csv, so the record is not compared). Run 65 (rebuilt from an empty build folder, with the shift mode timing the scan-enable tree): 24 checks pass, open on size, slack and routing with the same figures as run 56; the record failed on the SDC change's new figures and was written again. Run 56: 23 checks pass (drc, lvs, ir at 0.77% and 0.82%, equiv, gatesim, power, electrical, mutants among them); size fails (63,576 cells against at most 63,000) and is listed in signoff/pending; slack (-20.2 ps at SS) and routing (three M4 shorts) are open. The run also failed on the record of figures, since written, and on a stale pending row, since removed | `signoff run signoff/xb_row_tile.toml` on run 56, runs/39_row_tile_route.rst |
-| Whole sign-off, column tile and top | SIGNOFF PASS | column tile: SIGNOFF OPEN, 24 checks pass, open on slack and electrical (the whole run after the register bridge's second mend, on run 65's database, the same as run 60's; its figures written to runs/signoff.csv, so the record is not compared); run 65: 24 checks pass and the record was written again after the SDC change; run 64: SIGNOFF OPEN, 25 checks pass (drc, lvs, routing, ir, equiv, gatesim, power, mutants and record among them); slack (-92.2 ps at SS, outputs -23.7 ps) and electrical (13 pins over the slew limit at SS) are open and listed. Top: run 70 (runs/44_top_clock_branches.rst): SIGNOFF OPEN, 23 checks pass (lvs, drc, ir, equiv, gatesim, mutants, crossings and constrained among them); slack (-116.9 ps at SS, hold -23.1 ps at FF; the shift mode meets setup), electrical (116 pins at SS), clocks (clock slew 72.7 ps at TT on 18 ingress clock pins), routing (one M6 short against the column tile's abstract) and goals open, and levels open through the tiles' own open items (in the third whole run; the first failed clocks, not yet listed, and both the first and the second failed levels, begun before the tiles' runs after the bridge's RTL change had ended). The ECO top on the same layout: see below. Run 66: SIGNOFF FAIL, lvs and drc failed on M6 and V6 shorts with VDD at the column tile; -184.7 ps, hold -25.6 ps, 151 pins. Run 61 (run 59a's tree, routed, before the grid's M6 pairs moved) passed 20 checks and was open on slack, electrical, clocks, routing, lvs, drc, goals and levels; run 64: SIGNOFF FAIL, 20 checks pass, routing, lvs and drc clean, ir fails (5.29% at row tile 0), slack (-138.1 ps at SS, hold -22.7 ps), electrical (110 pins), clocks (61.2 ps at TT), levels and goals open; the base revision's run 44 was OPEN with slack, electrical, clocks, routing, drc, lvs and ir listed | `signoff run signoff/xb_col_tile.toml` on run 64 (runs/40_top_route.rst, runs/37_col_tile_closure.rst); runs/40_top_route.rst (top, run 61); runs/30_top_first_gds.rst (top, run 44) |
-| Top clock tree against the tiles | within 30 ps | -71.7 (row tile 3) to +15.6 ps (column tile) at SS and -57.7 to +14.5 ps at FF from the top's registers' mean, the tiles' pins plus the insertion that their views carry, on run 70's final database (open; row tiles 1 to 3 miss); the clock-tree stage of run 70 had them within -7.4 to +11.2 ps (SS) on placement parasitics. Run 66 read -73.3 to +4.3 ps (SS), run 64 -37.2 to +56.2 ps; run 44 on the base revision: -40.8 to +31.4 ps (SS) | `make checks` (scripts/check_top_clock.tcl), runs/44_top_clock_branches.rst; runs/42_scan_enable_tree.rst, runs/40_top_route.rst, runs/30_top_first_gds.rst |
-| Flat timing across the levels | setup and hold met, tiles' mean clock insertion within 30 ps | slow setup -216.8 ps (the column tile's grants into row tile 1), hold -30.1 ps at SS and -53.9 ps at FF (ingress), tiles' means 91.4 ps apart (SS), 73.6 ps (FF) on run 70's top with run 65's tiles (open); -939.9 ps, -54.4 ps, 72.1 and 59.4 ps on the base revision (runs 42, 39 and 44) | `make checks` (scripts/flat_timing.tcl) on sign-off's netlists and parasitics, runs/44_top_clock_branches.rst, runs/30_top_first_gds.rst |
+| Whole sign-off, column tile and top | SIGNOFF PASS | column tile: SIGNOFF OPEN, 24 checks pass, open on slack and electrical (the whole run after the register bridge's second mend, on run 65's database, the same as run 60's; its figures written to runs/signoff.csv, so the record is not compared); run 65: 24 checks pass and the record was written again after the SDC change; run 64: SIGNOFF OPEN, 25 checks pass (drc, lvs, routing, ir, equiv, gatesim, power, mutants and record among them); slack (-92.2 ps at SS, outputs -23.7 ps) and electrical (13 pins over the slew limit at SS) are open and listed. Top: run 71 (runs/45_top_vt_eco.rst, run 70's route after the ECO stage): SIGNOFF OPEN, 24 checks pass (routing, lvs, drc, ir, equiv, gatesim, mutants, crossings and constrained among them); slack (-113.5 ps at SS, hold -21.2 ps at FF; the shift mode meets setup), electrical (102 pins at SS), clocks (clock slew 72.7 ps at TT on 18 ingress clock pins) and goals open, and levels open through the tiles' own open items. Run 70 (runs/44_top_clock_branches.rst): SIGNOFF OPEN, 23 checks pass, routing open on one M6 short against the column tile's abstract, -116.9 ps, hold -23.1 ps, 116 pins. The ECO top on the same layout: see below. Run 66: SIGNOFF FAIL, lvs and drc failed on M6 and V6 shorts with VDD at the column tile; -184.7 ps, hold -25.6 ps, 151 pins. Run 61 (run 59a's tree, routed, before the grid's M6 pairs moved) passed 20 checks and was open on slack, electrical, clocks, routing, lvs, drc, goals and levels; run 64: SIGNOFF FAIL, 20 checks pass, routing, lvs and drc clean, ir fails (5.29% at row tile 0), slack (-138.1 ps at SS, hold -22.7 ps), electrical (110 pins), clocks (61.2 ps at TT), levels and goals open; the base revision's run 44 was OPEN with slack, electrical, clocks, routing, drc, lvs and ir listed | `signoff run signoff/xb_col_tile.toml` on run 64 (runs/40_top_route.rst, runs/37_col_tile_closure.rst); runs/40_top_route.rst (top, run 61); runs/30_top_first_gds.rst (top, run 44) |
+| Top clock tree against the tiles | within 30 ps | -17.8 (row tile 3) to +16.0 ps (column tile) at SS, which passes, and -39.3 to +14.6 ps at FF from the top's registers' mean, the tiles' pins plus the insertion that their views carry, on run 71's final database (open; row tiles 1 to 3 miss at FF), after the ECO stage's Vt swaps on the tiles' branches balanced them at SS; the clock-tree stage of run 70 had them within -7.4 to +11.2 ps (SS) on placement parasitics, and run 70's route -71.7 to +15.6 ps (SS). Run 66 read -73.3 to +4.3 ps (SS), run 64 -37.2 to +56.2 ps; run 44 on the base revision: -40.8 to +31.4 ps (SS) | `make checks` (scripts/check_top_clock.tcl), runs/45_top_vt_eco.rst, runs/44_top_clock_branches.rst; runs/42_scan_enable_tree.rst, runs/40_top_route.rst, runs/30_top_first_gds.rst |
+| Flat timing across the levels | setup and hold met, tiles' mean clock insertion within 30 ps | slow setup -186.5 ps (row tile 0's requests into the match), hold -7.7 ps at SS and -44.3 ps at FF (ingress), tiles' means 38.2 ps apart (SS), 55.8 ps (FF) on run 71's top with run 65's tiles (open); run 70 read -216.8 ps, -30.1 and -53.9 ps, 91.4 and 73.6 ps; -939.9 ps, -54.4 ps, 72.1 and 59.4 ps on the base revision (runs 42, 39 and 44) | `make checks` (scripts/flat_timing.tcl) on sign-off's netlists and parasitics, runs/45_top_vt_eco.rst, runs/30_top_first_gds.rst |
 
 
 ## Status
@@ -118,21 +118,24 @@ Where each level stands on the current RTL:
   lvs, routing, ir, equiv, gatesim, power, mutants among them) and is open on slack
   (-92.2 ps at SS, outputs -23.7 ps) and electrical (13 pins over the slew limit at SS,
   ten of them loads of one match net, `issued[9]`; no scan-enable pin).
-- Top, routed (run 70, runs/44_top_clock_branches.rst): the register bridge's second mend
-  changes the top's netlist; runs 67 to 69 on it stopped in the detailed route
-  (runs/43_register_bridge_relayout.rst), because a branch of the clock tree left its
-  trunk one buffer late and the global route stage's hold repair then put 542 buffers on
-  the column tile's outputs, 304 of them by the tile's southwest corner. The clock tree
-  stage now takes each branch from the trunk buffer on the shortest path from the
-  trunk's start. Run 70 (run 67's placement) routes to one violation in 38 minutes, a
-  short on M6 against the column tile's abstract, whose layout has no M6 there. Its whole
-  sign-off: -116.9 ps at SS (the column tile's grants into row tile 0), hold -23.1 ps at
-  FF at the ingress registers, 116 pins over the slew limit at SS, clock slew 72.7 ps at
-  TT on 18 ingress clock pins against 60, lvs passes, ir passes, and the shift mode
-  meets setup at every corner. Against run 64 (before the grid change and the
-  scan-enable tree: -138.1 ps, -22.7 ps of hold, 110 slew pins, overflow 642, routed
-  clean, ir 5.29%) run 70 is better on setup and ir and worse on hold by 0.4 ps, on slew
-  by 6 pins, on the global route's overflow (1,094) and on the routing check.
+- Top, routed (runs 70 and 71, runs/44_top_clock_branches.rst and runs/45_top_vt_eco.rst):
+  the register bridge's second mend changes the top's netlist; runs 67 to 69 on it
+  stopped in the detailed route (runs/43_register_bridge_relayout.rst), because a branch
+  of the clock tree left its trunk one buffer late and the global route stage's hold
+  repair then put 542 buffers on the column tile's outputs, 304 of them by the tile's
+  southwest corner. The clock tree stage now takes each branch from the trunk buffer on
+  the shortest path from the trunk's start. Run 70 (run 67's placement) routes to one
+  violation in 38 minutes, a short on M6 against the column tile's abstract. Run 71 is
+  run 70's route after the ECO stage, which changes only cells' Vt flavours (setup
+  swaps, the tiles' clock branches, slew drivers, hold paths) and routes again only the
+  short's net, to no violation. Its whole sign-off passes routing, lvs, drc and ir and
+  reads -113.5 ps at SS (row tile 0's requests into the column tile), hold -21.2 ps at
+  FF at the ingress registers, 102 pins over the slew limit at SS, and clock slew 72.7 ps
+  at TT on 18 ingress clock pins against 60; the shift mode meets setup at every corner.
+  Against run 64 (before the grid change and the scan-enable tree: -138.1 ps, -22.7 ps
+  of hold, 110 slew pins, overflow 642, routed clean, ir 5.29%) run 71 is better on
+  setup, hold, slew and ir, as clean on routing, lvs and drc, and worse on the global
+  route's overflow (1,094, which the ECO stage keeps from run 70).
 
 The project's stages go from synthesis through placement, clock tree, global and
 detailed routing, ECO rounds (Vt swaps, then repair with new routes for what changed),
@@ -192,30 +195,31 @@ Open, and listed in [signoff/pending](signoff/pending):
   tile at the middle of its shape, so the top's grid now crosses the middle rows of the
   row tiles' pins with M6 pairs of their own, and M7 runs at 5.4 um. Run 65's ir passes
   at 1.13% and 1.15% (run 64: 5.29%), and `make check-ir` passes on run 65's final database at
-  0.42% and 0.38%; the whole sign-offs of runs 66 and 70 pass ir too. The routed tops of
-  runs 65, 66 and 70 left one, five and one router violations at the column tile's west
-  edge; run 66's were shorts with VDD, which failed lvs and drc, and run 70's is a short
-  against the tile's abstract only. An ECO round on run 66's routed top
-  (flow/chervil_xb/eco_apply.tcl, which `make flow-chervil_xb-eco` ran at commit b01426c
-  and no longer runs) repaired slew, setup to -138.3 ps and hold on its own estimates,
-  but its detailed route of 2,374 nets still had 523 violations after twelve iterations
-  and was stopped. The top's ECO stage is now flow/chervil_xb/eco_fix.tcl (Vt swaps,
-  delay cells on the tiles' clock branches, drivers of long wires sized up, hold repair
-  and new routes for the route's violations, with no global route); it is outside the
-  chain (`make flow-chervil_xb-eco`), and on run 70's route its router read 55,119
-  violations after the first pass and was stopped (runs/44_top_clock_branches.rst), so
-  the final stage reads the detailed route.
+  0.42% and 0.38%; the whole sign-offs of runs 66, 70 and 71 pass ir too. The routed tops
+  of runs 65, 66 and 70 left one, five and one router violations at the column tile's
+  west edge, where a net climbs to M7 inside the tile's M6 obstruction; run 66's were
+  shorts with VDD, which failed lvs and drc, and run 70's a short against the tile's
+  abstract only. An ECO round on run 66's routed top (flow/chervil_xb/eco_apply.tcl,
+  which `make flow-chervil_xb-eco` ran at commit b01426c and no longer runs) repaired
+  slew, setup to -138.3 ps and hold on its own estimates, but its detailed route of
+  2,374 nets still had 523 violations after twelve iterations and was stopped. The top's
+  ECO stage, flow/chervil_xb/eco_fix.tcl, now changes only Vt flavours in the chain and
+  routes again only the nets of the route's violations (run 71, no violation left); its
+  cells mode (delay cells, larger drivers, hold buffers; `FLOW_ECO_MODE=cells`) stays
+  outside the chain, since on run 70's route its router read 55,119 violations after the
+  first pass and was stopped (runs/44_top_clock_branches.rst).
 - The bounding box of the new outline is 162,142 um2 against the specification's
   141,264 um2 (the goal die_area_um2). The first floorplan, the column buffer change and
   the outline derived again after it are its three attempts; what limits it is the row
   tile's area at 52% utilisation (runs/36_outline_row_tile.rst).
-- Flat timing (`make checks` on run 70 with run 65's tiles, runs/44_top_clock_branches.rst)
-  reads -216.8 ps of setup at SS, the column tile's grants into row tile 1 (row tile 0's
-  `req_single` into the match -177.7 ps), -30.1 ps of hold at SS and -53.9 ps at FF at the
-  ingress registers, -11.6 ps at FF into an egress spare register and -20.8 ps from row
-  tile 1's statistics data into the register bridge, and the tiles' mean insertions 91.4
-  ps apart at SS; the top-clock check puts row tile 3 71.7 ps before the top's registers
-  at SS. Run 66 read -257.6 ps, -4.7 ps at SS and 81.6 ps. On the base revision (row tile run 42, column tile run 39, top run 44;
+- Flat timing (`make checks` on run 71 with run 65's tiles, runs/45_top_vt_eco.rst)
+  reads -186.5 ps of setup at SS, row tile 0's `req_single` into the match (the column
+  tile's grants into row tile 1 -167.4 ps), -7.7 ps of hold at SS and -44.3 ps at FF at
+  the ingress registers, -11.7 ps at FF into an egress spare register and -8.2 ps from
+  row tile 1's statistics data into the register bridge, and the tiles' mean insertions
+  38.2 ps apart at SS and 55.8 ps at FF; the top-clock check puts the tiles within 17.8
+  ps of the top's registers at SS and row tile 3 39.3 ps before them at FF. Run 70 read
+  -216.8 ps, -30.1 ps at SS and 91.4 ps; run 66 -257.6 ps, -4.7 ps at SS and 81.6 ps. On the base revision (row tile run 42, column tile run 39, top run 44;
   runs/30_top_first_gds.rst) it read slow setup -939.9 ps, most of it inside the column
   tile, hold -54.4 ps at the ingress registers, and the tiles' mean clock insertions
   72.1 ps apart at SS against 30 ps. On the current tiles the project's SLVT,
@@ -260,9 +264,10 @@ Open, and listed in [signoff/pending](signoff/pending):
   three outputs. The stage makes no Vt swap after its extraction yet. Run 65
   rebuilt the floor stage on the rebuilt row tile with the same figures; its whole
   sign-off of this stop (the same database) passes 26 checks and is open on size, routing
-  and slack. The ECO revision's top (`make flow-chervil_xb_eco-gds`) takes run 70's base
+  and slack. The ECO revision's top (`make flow-chervil_xb_eco-gds`) takes run 71's base
   top with that row tile; its whole sign-off has the base top's open items, since the
-  top's own layout is the same. Its frozen check cannot run: sign-off stops it with an
+  top's own layout is the same, and reads -121.8 ps of setup at SS where the base top
+  reads -113.5 ps, since it times the row tiles with the ECO row tile's views. Its frozen check cannot run: sign-off stops it with an
   error when the start database is the final layout itself, which the ECO top's is,
   because the floor changes only the row tile. That item stays open in signoff/pending
   with a reason that starts with 'tool:'; the ECO row tile's own frozen check, which
