@@ -168,3 +168,23 @@ um squares 47 and 27 in the strip under the column tile (x 140 to 180 um, y 0 to
 horizontal layers together, so most of the 989 on M6 lies in gcells whose M2 and M4
 still have room: the router's layer assignment, not the tracks of the strip. Lowering
 it needs a new global and detailed route of the top, which this run does not make.
+
+Tried and not kept
+------------------
+
+- The tiles balanced at SS and FF together, in a trial of the stage on run 70's route
+  that stopped before routing (``FLOW_ECO_TRIAL``): each step took the swap, on a tile's
+  branch or on the four cells of the trunk that feeds only the tiles
+  (``clkbuf_trunk_14``, ``clkbuf_trunk_13``, ``clkbuf_trunk_12``,
+  ``clkbuf_delay_224``), that lowered most the worst distance of any tile from its
+  target at either corner. After 14 swaps it could go no lower than 23.6 ps: row tiles
+  0 to 3 at +18.7, +11.6, +8.4 and +17.8 ps at SS and -3.8, -20.3, -21.2 and -23.6 ps
+  at FF, and the column tile at +36.6 ps at SS, past the 30 ps bar. An RVT swap slows a
+  buffer more at SS than at FF, so each swap that brings a row tile nearer at FF takes
+  it further at SS. On the stage's estimate it left setup at -125.0 ps against run
+  71's -113.5 ps. The stage balances at SS, as committed.
+- The clock slew at TT: on run 71's final database at TT, the leaf buffer of the ten
+  ingress registers beside row tile 3 (``clkbuf_4_14__f_clknet_trunk_60``, BUFx12 LVT)
+  gives 72.7 ps at its farthest register; as BUFx12 SLVT 71.5 ps, BUFx16f SLVT 69.9 ps
+  and BUFx24 SLVT 68.9 ps. The slew is the leaf's 65 um of wire, which a swap cannot
+  mend; it needs the leaf split, with new cells and routes.
