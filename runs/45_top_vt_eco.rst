@@ -18,8 +18,8 @@ three iterations run in an incremental mode that routes only the nets without a 
 holds every other wire as it stands. The round had destroyed the wires of 672 nets and
 put 245 hold buffers, 85 larger drivers and 9 delay cells among cells locked in place,
 on the rows under the route's wires; its first pass read 55,119 violations against the
-route's one, on every layer from M2 to M7 (shorts 23,000, end-of-line keep-out 12,400,
-cut spacing 11,500). A swap between the kit's L, R and SL flavours keeps every pin and
+route's one, on every layer from M2 to M7 (shorts 23,869, end-of-line keep-out 12,430,
+cut spacing 11,468). A swap between the kit's L, R and SL flavours keeps every pin and
 wire, so a round made of swaps leaves the router only the nets that it chooses to route
 again.
 
@@ -188,3 +188,8 @@ Tried and not kept
   gives 72.7 ps at its farthest register; as BUFx12 SLVT 71.5 ps, BUFx16f SLVT 69.9 ps
   and BUFx24 SLVT 68.9 ps. The slew is the leaf's 65 um of wire, which a swap cannot
   mend; it needs the leaf split, with new cells and routes.
+- A per-layer map of the first global route's overflow: ``gui::dump_heatmap`` of the
+  routing congestion map, after ``gui::set_heatmap Routing rebuild``, stops with
+  GUI-0072 ("not populated with data") in a session without the GUI, so where on M6 the
+  989 lie was not read; the statement above rests on the layer table against the
+  congestion report.
