@@ -135,7 +135,9 @@ Where each level stands on the current RTL:
   Against run 64 (before the grid change and the scan-enable tree: -138.1 ps, -22.7 ps
   of hold, 110 slew pins, overflow 642, routed clean, ir 5.29%) run 71 is better on
   setup, hold, slew and ir, as clean on routing, lvs and drc, and worse on the global
-  route's overflow (1,094, which the ECO stage keeps from run 70).
+  route's overflow (1,094, which the ECO stage keeps from run 70). The tiles' clock pins
+  sit within 17.8 ps of the top's registers at SS (run 64: -37.2 to +56.2 ps) and up to
+  39.3 ps early at FF (row tile 3), against 30.
 
 The project's stages go from synthesis through placement, clock tree, global and
 detailed routing, ECO rounds (Vt swaps, then repair with new routes for what changed),
@@ -190,8 +192,8 @@ Open, and listed in [signoff/pending](signoff/pending):
   at SS), clocks (clock slew 101 ps at TT on 40 pins against 60), routing, lvs, drc, the
   die area goal and levels. Run 44 on the base revision's final tile views had 22,054
   overflow and 3,285 router violations, and its ECO stage stopped in the router with
-  DRT-1231 on an egress scan flop's SE pin; the top's final stage reads its detailed
-  route, and its ECO stage has not been used since. The sign-off drop analysis feeds each supply pin of a
+  DRT-1231 on an egress scan flop's SE pin; the top's ECO stage now takes such a pin's
+  net off and routes it again (run 71). The sign-off drop analysis feeds each supply pin of a
   tile at the middle of its shape, so the top's grid now crosses the middle rows of the
   row tiles' pins with M6 pairs of their own, and M7 runs at 5.4 um. Run 65's ir passes
   at 1.13% and 1.15% (run 64: 5.29%), and `make check-ir` passes on run 65's final database at
