@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# The project's test command: bench, mutants, coverage, reference model, the ECO revision's
-# bench, flow through global placement of the row tile, early sign-off of every level
+# The project's test command: bench, mutants, coverage, reference model, the four-state
+# check and its run on an undriven net, the ECO revision's bench, flow through global
+# placement of the row tile, early sign-off of every level
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,6 +27,13 @@ top_job=$!
 ) > "$out/logs/so_tiles.log" 2>&1 &
 tiles_job=$!
 
+# Four-state check of the top, then the same check with grant_same's driver removed, which
+# must fail: the two-state bench cannot see an undriven net there
+(
+    make xcheck && make xcheck-fault
+) > "$out/logs/xcheck.log" 2>&1 &
+xcheck_job=$!
+
 # Bench of the ECO revision, on the patched copies of the RTL and bench
 make eco-bench > "$out/logs/so_eco.log" 2>&1 &
 eco_job=$!
@@ -34,7 +42,7 @@ eco_job=$!
 make ci-flow > "$out/logs/flow.log" 2>&1 &
 flow_job=$!
 
-for job in model:$model_job chervil_xb:$top_job tiles_coverage:$tiles_job eco:$eco_job flow:$flow_job; do
+for job in model:$model_job chervil_xb:$top_job tiles_coverage:$tiles_job xcheck:$xcheck_job eco:$eco_job flow:$flow_job; do
     name=${job%%:*}
     if wait "${job##*:}"; then
         echo "PASS $name"
@@ -46,7 +54,7 @@ done
 
 for log in "$out"/logs/*.log; do
     echo "== $log"
-    grep -E "^(PASS|FAIL|SIGNOFF|  *fail)|Error|error:|FAILED|OK$" "$log" | tail -20
+    grep -E "^(PASS|FAIL|SIGNOFF|XCHECK|grant_same|  *fail)|Error|error:|FAILED|OK$" "$log" | tail -20
 done
 
 exit $status

@@ -56,7 +56,7 @@ rest on the kit's typical-only macro views and are estimates.
 | Outline | L around the statistics block in the northeast quarter; bounding box at most 141,264 um2 | notch of 137.1 x 303.8 um, the whole quarter (137.1 x 295.7 um) and more; bounding box 274.212 x 591.300 um, 162,142 um2 (open) | top floorplan of run 54 on interim views, runs/36_outline_row_tile.rst |
 | Cells at synthesis | estimates 21,000 row tile, 23,000 column tile, 10,000 top | 54,577, 48,207, 8,960 | the synthesis of runs 13, 11 and 15 (runs/09_pool_depth.rst) |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100%, one unreachable case excluded | `signoff run signoff/chervil_xb.toml --only coverage` |
-| Control outputs after reset, four-state | none unknown | none unknown | `make xcheck` |
+| Control outputs after reset, four-state | none unknown | none unknown; with the driver of `grant_same` removed from a copy of the RTL, unknown credit and egress outputs from cycle 121, as the check must show | `make xcheck`, `make xcheck-fault` (both in `make test`) |
 | Global route overflow | none | row tile 0 (run 56), column tile 0 (runs 57a and 60); top 1,094 after ten rounds on the routed tiles' views (run 70, which run 71 keeps; open, 989 of it on M6, while the congestion report of the same route sums 99 in 89 gcells, runs/45_top_vt_eco.rst; 1,603 in run 66, 1,405 on M6; 833 in run 65, 670 on M6; 642 in run 64; 919 in run 62 before the grid's M6 pairs moved off the tiles' pin rows), 5,615 after ten rounds on interim tile views (run 58d; 27,381 in run 58a), 22,054 on the base revision's final views (run 44), open | runs/39_row_tile_route.rst, runs/37_col_tile_closure.rst, runs/38_top_routing_trials.rst |
 | Whole sign-off, row tile | SIGNOFF PASS | SIGNOFF OPEN, 24 checks pass, open on size, slack and routing (the whole run after the register bridge's second mend, on run 65's database, the same as run 56's; its figures written to runs/signoff.csv, so the record is not compared). Run 65 (rebuilt from an empty build folder, with the shift mode timing the scan-enable tree): 24 checks pass, open on size, slack and routing with the same figures as run 56; the record failed on the SDC change's new figures and was written again. Run 56: 23 checks pass (drc, lvs, ir at 0.77% and 0.82%, equiv, gatesim, power, electrical, mutants among them); size fails (63,576 cells against at most 63,000) and is listed in signoff/pending; slack (-20.2 ps at SS) and routing (three M4 shorts) are open. The run also failed on the record of figures, since written, and on a stale pending row, since removed | `signoff run signoff/xb_row_tile.toml` on run 56, runs/39_row_tile_route.rst |
 | Whole sign-off, column tile and top | SIGNOFF PASS | column tile: SIGNOFF OPEN, 24 checks pass, open on slack and electrical (the whole run after the register bridge's second mend, on run 65's database, the same as run 60's; its figures written to runs/signoff.csv, so the record is not compared); run 65: 24 checks pass and the record was written again after the SDC change; run 64: SIGNOFF OPEN, 25 checks pass (drc, lvs, routing, ir, equiv, gatesim, power, mutants and record among them); slack (-92.2 ps at SS, outputs -23.7 ps) and electrical (13 pins over the slew limit at SS) are open and listed. Top: run 71 (runs/45_top_vt_eco.rst, run 70's route after the ECO stage): SIGNOFF OPEN, 24 checks pass (routing, lvs, drc, ir, equiv, gatesim, mutants, crossings and constrained among them); slack (-113.5 ps at SS, hold -21.2 ps at FF; the shift mode meets setup), electrical (102 pins at SS), clocks (clock slew 72.7 ps at TT on 18 ingress clock pins) and goals open, and levels open through the tiles' own open items. Run 70 (runs/44_top_clock_branches.rst): SIGNOFF OPEN, 23 checks pass, routing open on one M6 short against the column tile's abstract, -116.9 ps, hold -23.1 ps, 116 pins. The ECO top on the same layout: see below. Run 66: SIGNOFF FAIL, lvs and drc failed on M6 and V6 shorts with VDD at the column tile; -184.7 ps, hold -25.6 ps, 151 pins. Run 61 (run 59a's tree, routed, before the grid's M6 pairs moved) passed 20 checks and was open on slack, electrical, clocks, routing, lvs, drc, goals and levels; run 64: SIGNOFF FAIL, 20 checks pass, routing, lvs and drc clean, ir fails (5.29% at row tile 0), slack (-138.1 ps at SS, hold -22.7 ps), electrical (110 pins), clocks (61.2 ps at TT), levels and goals open; the base revision's run 44 was OPEN with slack, electrical, clocks, routing, drc, lvs and ir listed | `signoff run signoff/xb_col_tile.toml` on run 64 (runs/40_top_route.rst, runs/37_col_tile_closure.rst); runs/40_top_route.rst (top, run 61); runs/30_top_first_gds.rst (top, run 44) |
@@ -251,6 +251,21 @@ Open, and listed in [signoff/pending](signoff/pending):
   - ``rd_start`` and ``rd_end`` loaded without a read (row tile 106): they change only
     while ``rd_valid`` is low, and the top's egress register loads only valid flits.
 
+- An undriven net is seen only by the four-state check. With the assignment of
+  `grant_same` removed from `xb_match`, Icarus loads Z into `won_same`, and the unknown
+  reaches `crd_mask`, `egr_valid`, `egr_start` and `egr_end` from cycle 121 of `make
+  xcheck`'s traffic; `make xcheck-fault` makes that copy and fails unless the check does.
+  The Verilator bench gives the undriven net 0, and none of its twelve runs then changes
+  any port in any cycle (the port values of both designs compared cycle by cycle, with
+  the won-on-the-same-row case reached 6 to 29,888 times per run). By reading, `won_same`
+  at 0 changes two things, neither of which reaches a port: a column won again on the row
+  it was reading takes that row's end from `req_single` instead of `end_next`, and both are
+  loaded from the granted queue's `req_single_next` at the same edge, unequal only after a
+  rewind of that queue, which is never the granted one; and its buffer sends a discard
+  notice for the second read of a discard episode, which arrives when the row's rewind of
+  the first has already cleared `older_valid`, so the row neither rewinds nor releases on
+  it. No proof of this was run.
+
 - The ECO revision (the empty-queue floor of the specification's Late change) is kept in
   eco/ as patches to copies of the RTL, the testbench and the reference model
   (`make eco-rtl`), with its own design files and sign-off configurations. The row tile's
@@ -288,7 +303,7 @@ Open, and listed in [signoff/pending](signoff/pending):
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command that CI runs (`.ci/run` installs what it needs and calls it): reference model self-test, `signoff run --only lock,design,bench` at every level with mutants and coverage at the top and on both configurations of the ECO revision (`make eco-bench`), the row tile's flow through global placement with the floorplan check, and `signoff run --early` on every level |
+| `make test` | The test command that CI runs (`.ci/run` installs what it needs and calls it): reference model self-test, `signoff run --only lock,design,bench` at every level with mutants and coverage at the top and on both configurations of the ECO revision (`make eco-bench`), the four-state check and its run with an undriven net (`make xcheck`, `make xcheck-fault`), the row tile's flow through global placement with the floorplan check, and `signoff run --early` on every level |
 | `make model` | Murphi models of the credit scheme and of the row pipeline (outside CI, about 2 minutes) |
 | `make vectors` | Regenerates the workload vectors in `tests/cases` from the reference model |
 | `make flow-LEVEL` | Synthesis and the project's own stages to GDS of one level (`xb_row_tile`, `xb_col_tile`, `chervil_xb`); `make flow-LEVEL-STAGE` stops at a stage (see flow/README.rst) |
@@ -297,6 +312,7 @@ Open, and listed in [signoff/pending](signoff/pending):
 | `make checks` | The project's own checks on every final database: SLVT share, utilisation, top channels, the top's static drop on its own grid, clock skew and insertion, flat timing (`make checks-bad` shows each failing on a bad input) |
 | `make check-ir` | The top's static drop on its own grid, fed at its M7 pins with each tile's power spread over the vias onto its supply pins, against 1.5%; `IR_ODB=` names another stage's database |
 | `make xcheck` | Four-state Icarus simulation: no control output unknown after reset |
+| `make xcheck-fault` | The same simulation on a copy of the RTL without the driver of `grant_same` in `xb_match`; passes only when the check fails there with unknown outputs |
 | `make scan-flush` | Shifts a pattern through every scan chain of each level's netlist |
 | `make signoff` | Every level from a clean checkout to GDS, the whole `signoff run` of each and the checks above, then the ECO revision from the base revision's databases with the whole `signoff run` of `xb_row_tile_eco` and `chervil_xb_eco` (`make eco-signoff`); it fails on anything but SIGNOFF PASS (hours, outside CI) |
 
